@@ -54,6 +54,11 @@ help:
 	@echo "  make pdn        power grid (flow/pnr.mk)"
 	@echo "  make place      placed database (flow/pnr.mk)"
 	@echo "  make early      signoff --early on the placed database"
+	@echo "  make cts        clock trees and timing repair at both corners (flow/pnr.mk)"
+	@echo "  make route      global and detailed routing on M2 to M7"
+	@echo "  make eco        extracted timing of the routed database, and its repair"
+	@echo "  make final      fill, final database, GDS and picture"
+	@echo "  make signoff    everything to GDS, the sign-off command and the project's own scripts"
 	@echo "  make ci         every landing check (what .ci/run calls)"
 	@echo "  make clean      remove the platform, synthesis and stamps"
 	@echo "Settings (make VAR=value):"
@@ -117,6 +122,19 @@ SIGNOFF_TOML ?= signoff/$(DESIGN).toml
 
 early: $(PLACED_DB)
 	$(SIGNOFF) run $(SIGNOFF_TOML) --early $(PLACED_DB)
+
+# Full sign-off: the flow to GDS, the sign-off command in every mode and corner, and the
+# project's own scripts. Every part runs even after one fails; the target fails if any did.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) -j $(NUM_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	bash tests/scan_shift/run.sh $(FINAL_DB) || status=1; \
+	bash tests/reset_x/run.sh || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (see above)" >&2; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(PLATFORM_DIR).log $(SYNTH_DIR) $(STAMPS)

@@ -134,7 +134,9 @@ check_constrained 1
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Place timing-driven; scan inputs stay open until the chains are stitched below
+# Place timing-driven; scan inputs stay open until the chains are stitched below. The
+# placer's repair leaves scan_en alone, which gets its own tree after placement.
+set_dont_touch [get_nets [$scan_enable getName]]
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # Stitch the chains by location: 14 on core_clk and 2 on mac_clk, each a serpentine
@@ -256,8 +258,58 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
   }
 }
 
+# Buffer scan_en as a tree: its loads are split in halves across their wider extent until
+# each group holds at most 20, each group gets a buffer at its centre, and the buffers are
+# grouped again. repair_design alone strung 50 buffers in a chain on this net (3 ns).
+proc split_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc buffer_tree {net_name cell limit} {
+  set level 0
+  while 1 {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      lappend loads [list $pin $x $y]
+    }
+    if {[llength $loads] <= $limit} {
+      break
+    }
+    set groups [split_groups $loads $limit]
+    set index 0
+    foreach group $groups {
+      set count [llength $group]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($count))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double($count))}]
+      set dbu [$::block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -net $net_name -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${net_name}_tree${level}_$index -net_name ${net_name}_tree${level}_$index
+      incr index
+    }
+    puts "place: $net_name tree level $level: [llength $loads] loads in $index groups"
+    incr level
+  }
+  puts "place: $net_name tree has $level levels, [llength $loads] loads on the port's net"
+}
+
+unset_dont_touch [get_nets [$scan_enable getName]]
+buffer_tree [$scan_enable getName] BUFx6f_ASAP7_75t_L 20
+
 # Repair slew, capacitance and fanout, then legalize. scan_en and test_mode are free in the
-# flow constraints, so their nets are buffered too.
+# flow constraints, so their nets are timed and repaired too.
 estimate_parasitics -placement
 repair_design
 detailed_placement

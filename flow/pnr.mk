@@ -107,3 +107,67 @@ trial-ir: $(PLACED_DB)
 trials:
 	@status=0; for trial in trial-macro-pins trial-global-route trial-ir; do \
 	  $(MAKE) --no-print-directory $$trial || status=1; done; exit $$status
+
+# Clock trees, routing, ECO and the final database
+CTS_TREE_DB := $(PNR_DIR)/$(DESIGN).cts_tree.odb
+CTS_DB     := $(PNR_DIR)/$(DESIGN).cts.odb
+ROUTED_DB  := $(PNR_DIR)/$(DESIGN).route.odb
+ECO_DB     := $(PNR_DIR)/$(DESIGN).eco.odb
+FINAL_DB   := $(PNR_DIR)/final.odb
+FINAL_GDS  := $(PNR_DIR)/final.gds
+FINAL_DEF  := $(PNR_DIR)/final.def
+# Repair margins (ps): setup at the slow corner, hold at the fast one
+SETUP_MARGIN ?= 15
+HOLD_MARGIN  ?= 12
+REPAIR_ENV   := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SDC=$(PNR_SDC)
+
+.PHONY: cts route eco final gds
+
+$(STAMPS)/cts.md5: FORCE
+	$(call content_stamp,flow/cts.tcl flow/read_libs.tcl $(PNR_SDC) constraints/common.sdc,SDC=$(PNR_SDC))
+
+$(CTS_TREE_DB): $(STAMPS)/cts.md5 $(PLACED_DB)
+	INPUT=$(PLACED_DB) OUTPUT=$@ SDC=$(PNR_SDC) $(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/cts.log
+
+$(STAMPS)/cts_repair.md5: FORCE
+	$(call content_stamp,flow/cts_repair.tcl flow/read_corners.tcl,$(REPAIR_ENV))
+
+$(CTS_DB): $(STAMPS)/cts_repair.md5 $(CTS_TREE_DB)
+	INPUT=$(CTS_TREE_DB) OUTPUT=$@ $(REPAIR_ENV) $(RUN_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(PNR_DIR)/cts_repair.log
+
+cts: $(CTS_DB)
+
+$(STAMPS)/route.md5: FORCE
+	$(call content_stamp,flow/route.tcl flow/read_corners.tcl,$(REPAIR_ENV))
+
+$(ROUTED_DB): $(STAMPS)/route.md5 $(CTS_DB)
+	INPUT=$(CTS_DB) OUTPUT=$@ $(REPAIR_ENV) $(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_DIR)/route.log
+
+route: $(ROUTED_DB)
+
+$(STAMPS)/eco.md5: FORCE
+	$(call content_stamp,flow/eco.tcl flow/read_corners.tcl,$(REPAIR_ENV))
+
+$(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
+	INPUT=$(ROUTED_DB) OUTPUT=$@ $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco.log
+
+eco: $(ECO_DB)
+
+$(STAMPS)/final.md5: FORCE
+	$(call content_stamp,flow/finish.tcl flow/stream_gds.py,)
+
+$(FINAL_DB): $(STAMPS)/final.md5 $(ECO_DB)
+	INPUT=$(ECO_DB) OUTPUT=$@ $(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/finish.log
+
+# Stream the GDS from the final DEF with the seven-layer map; the macros have no GDS
+$(FINAL_GDS): $(FINAL_DB) $(PLATFORM_DONE)
+	$(PYTHON) flow/stream_gds.py --def $(FINAL_DEF) --top $(DESIGN) --out $@ \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PICTURE_LEFS) \
+	  --gds $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fake(ram|regfile)_.*' 2>&1 | tee $(PNR_DIR)/gds.log
+
+$(PNR_DIR)/final.png: $(FINAL_DB)
+	$(PICTURE) $(FINAL_DEF) $@ $(PICTURE_LEFS) --layers M7 | grep -v '^Warning'
+
+final: $(FINAL_DB) $(FINAL_GDS) $(PNR_DIR)/final.png
+gds: $(FINAL_GDS)

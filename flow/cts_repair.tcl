@@ -1,0 +1,58 @@
+# Timing repair after the clock tree, at the slow and fast corners
+
+read_db $::env(INPUT)
+source [file join [file dirname [info script]] read_corners.tcl]
+set block [ord::get_db_block]
+
+# Read the constraints with the clocks propagated through the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "cts_repair: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Repair slew and capacitance, then setup at the slow and hold at the fast corner.
+# scan_en and test_mode stay free, so that shift paths are repaired too.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+# Repair the setup paths that hold buffers or legalization lengthened
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+detailed_placement
+check_placement -verbose
+
+# Connect the supply pins of the new cells, and stop on one left off the grid
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report in the functional mode: setup at SS, hold at FF
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "cts_repair: after repair"
+report_clock_skew -setup -corner slow
+report_clock_min_period
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(OUTPUT)
+puts "cts_repair: wrote $::env(OUTPUT)"

@@ -1,0 +1,58 @@
+# Global and detailed routing on M2 to M7
+
+read_db $::env(INPUT)
+source [file join [file dirname [info script]] read_corners.tcl]
+set block [ord::get_db_block]
+set output_dir [file dirname $::env(OUTPUT)]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+
+# Route every net on M2 to M7. The stock 25% reduction gave no overflow in the
+# global-route trial with the real grid; the route stops on any overflow.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -verbose -congestion_report_file $output_dir/route_congestion.rpt
+
+# Repair slew, capacitance and timing on the global routes, at both corners
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "route: at global route, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $output_dir/route_congestion_incr.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "route: at global route, after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+write_db $output_dir/$::env(DESIGN).grt.odb
+
+# Detailed routing; the database is written even with markers, which the ECO stage and
+# sign-off's routing check then see
+detailed_route -output_drc $output_dir/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+set report [open $output_dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "route: detailed route left $markers markers"
+
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+puts "route: wrote $::env(OUTPUT)"
