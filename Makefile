@@ -55,10 +55,13 @@ help:
 	@echo "  make place      placed database (flow/pnr.mk)"
 	@echo "  make early      signoff --early on the placed database"
 	@echo "  make cts        clock trees and timing repair at both corners (flow/pnr.mk)"
-	@echo "  make route      global and detailed routing on M2 to M7"
+	@echo "  make grt        global routing and repair on the global routes"
+	@echo "  make route      detailed routing on M2 to M7"
 	@echo "  make eco        extracted timing of the routed database, and its repair"
 	@echo "  make final      fill, final database, GDS and picture"
 	@echo "  make signoff    everything to GDS, the sign-off command and the project's own scripts"
+	@echo "  make own-checks      the project's own layout checks on the final database and GDS"
+	@echo "  make own-checks-bad  each own layout check, seen to fail on a spoiled copy"
 	@echo "  make ci         every landing check (what .ci/run calls)"
 	@echo "  make clean      remove the platform, synthesis and stamps"
 	@echo "Settings (make VAR=value):"
@@ -109,6 +112,7 @@ export SYNTH_NET
 # Floorplan, power grid and placement
 ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
+include flow/checks.mk
 else
 .PHONY: floorplan pdn place
 floorplan pdn place:
@@ -131,8 +135,11 @@ signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) -j $(NUM_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	bash tests/scan_shift/run.sh $(FINAL_DB) || status=1; \
+	bash tests/scan_shift/run_broken.sh $(FINAL_DB) || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
+	bash tests/reset_x/run_broken.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (see above)" >&2; fi; \
 	exit $$status
 

@@ -77,6 +77,33 @@ Route the USB controller's streams to the west edge and the MAC's streams to
 the east edge within these budgets. In functional operation ``scan_en`` and
 ``test_mode`` must be 0.
 
+Outline
+-------
+
+The outline is fixed at RTL freeze. It comes from the starting utilization of
+56% at the floorplan (standard cells after synthesis and the 12 macros, over
+the core) and a core of 1.6 wide to 1 tall, snapped to the placement grid,
+with a margin of 2.16 um on each side for the pins and the strap ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die width x height
+     - 260.496 x 164.16 um
+   * - Die area
+     - 42,763.0 um2
+   * - Core width x height
+     - 256.176 x 159.84 um (1.603 to 1)
+   * - Core area
+     - 40,947.2 um2
+   * - Utilization at the floorplan
+     - 56.14%
+
+The USB streams enter on the west edge, the MAC streams on the east edge,
+and the clocks, resets and scan ports on the south edge.
+
 Power
 -----
 

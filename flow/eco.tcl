@@ -100,8 +100,7 @@ puts "eco: $changed cells new, resized or moved; wires of $destroyed nets remove
 
 global_route -end_incremental -congestion_report_file $output_dir/eco_congestion.rpt
 global_connect
-detailed_route -output_drc $output_dir/eco_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $output_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set report [open $output_dir/eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report

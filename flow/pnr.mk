@@ -111,6 +111,7 @@ trials:
 # Clock trees, routing, ECO and the final database
 CTS_TREE_DB := $(PNR_DIR)/$(DESIGN).cts_tree.odb
 CTS_DB     := $(PNR_DIR)/$(DESIGN).cts.odb
+GRT_DB     := $(PNR_DIR)/$(DESIGN).grt.odb
 ROUTED_DB  := $(PNR_DIR)/$(DESIGN).route.odb
 ECO_DB     := $(PNR_DIR)/$(DESIGN).eco.odb
 FINAL_DB   := $(PNR_DIR)/final.odb
@@ -121,7 +122,7 @@ SETUP_MARGIN ?= 15
 HOLD_MARGIN  ?= 12
 REPAIR_ENV   := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SDC=$(PNR_SDC)
 
-.PHONY: cts route eco final gds
+.PHONY: cts grt route eco final gds
 
 $(STAMPS)/cts.md5: FORCE
 	$(call content_stamp,flow/cts.tcl flow/read_libs.tcl $(PNR_SDC) constraints/common.sdc,SDC=$(PNR_SDC))
@@ -137,12 +138,19 @@ $(CTS_DB): $(STAMPS)/cts_repair.md5 $(CTS_TREE_DB)
 
 cts: $(CTS_DB)
 
-$(STAMPS)/route.md5: FORCE
-	$(call content_stamp,flow/route.tcl flow/read_corners.tcl,$(REPAIR_ENV))
+$(STAMPS)/grt.md5: FORCE
+	$(call content_stamp,flow/grt.tcl flow/read_corners.tcl,$(REPAIR_ENV))
 
-$(ROUTED_DB): $(STAMPS)/route.md5 $(CTS_DB)
-	INPUT=$(CTS_DB) OUTPUT=$@ $(REPAIR_ENV) $(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_DIR)/route.log
+$(GRT_DB): $(STAMPS)/grt.md5 $(CTS_DB)
+	INPUT=$(CTS_DB) OUTPUT=$@ $(REPAIR_ENV) $(RUN_OPENROAD) flow/grt.tcl 2>&1 | tee $(PNR_DIR)/grt.log
 
+$(STAMPS)/drt.md5: FORCE
+	$(call content_stamp,flow/drt.tcl flow/read_libs.tcl,)
+
+$(ROUTED_DB): $(STAMPS)/drt.md5 $(GRT_DB)
+	INPUT=$(GRT_DB) OUTPUT=$@ $(RUN_OPENROAD) flow/drt.tcl 2>&1 | tee $(PNR_DIR)/drt.log
+
+grt: $(GRT_DB)
 route: $(ROUTED_DB)
 
 $(STAMPS)/eco.md5: FORCE

@@ -3,6 +3,7 @@ the cells' GDS. Fails on a cell without GDS (other than the allowed macros) and 
 orphan cell."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,18 +24,32 @@ def main():
     tech = db.Technology()
     tech.load(args.lyt)
     options = tech.load_layout_options
-    # The LEFs are named here, so that no path counts from the DEF's folder
-    options.lefdef_config.lef_files = args.lef
-    options.lefdef_config.read_lef_with_def = False
+    # The LEFs are named by absolute paths, since the reader counts a relative one from the
+    # DEF's folder. It must also take them "with the DEF": with that off, it found no
+    # technology via (VIA23, VIA34, VIA45) in the full DEF and dropped them with a warning only.
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
+    options.lefdef_config.read_lef_with_def = True
 
     layout = db.Layout()
     layout.read(args.def_file, options)
     top_index = layout.cell(args.top).cell_index()
 
-    # Clear the LEF abstracts of the cells, keeping the DEF's vias, to take the GDS in their place
+    # Clear the LEF abstracts of the cells and macros to take their GDS in their place.
+    # Only the LEFs' MACROs are cleared: the technology vias and the DEF's own vias are
+    # cells of the layout too, and keep their shapes.
+    macros = set()
+    for lef in args.lef:
+        with open(lef) as handle:
+            for line in handle:
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    macros.add(match.group(1))
+    cleared = 0
     for cell in layout.each_cell():
-        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        if cell.cell_index() != top_index and cell.name in macros:
             cell.clear()
+            cleared += 1
+    print(f"stream: {cleared} cell abstracts cleared for their GDS")
     for gds in args.gds:
         print(f"stream: merging {gds}")
         layout.read(gds)
@@ -56,6 +71,16 @@ def main():
                 errors += 1
         if cell.name != args.top and cell.parent_cells() == 0:
             print(f"stream: ERROR orphan cell {cell.name}", file=sys.stderr)
+            errors += 1
+    # Every metal and via layer of M1 to M7 must have shapes: a reader that drops a via
+    # warns only
+    present = {(info.layer, info.datatype) for info in final.layer_infos()
+               if not all(final.cell(top.cell_index()).begin_shapes_rec(final.layer(info)).at_end() for _ in [0])}
+    required = {"M1": 19, "V1": 21, "M2": 20, "V2": 25, "M3": 30, "V3": 35, "M4": 40,
+                "V4": 45, "M5": 50, "V5": 55, "M6": 60, "V6": 65, "M7": 70}
+    for name, number in required.items():
+        if (number, 0) not in present:
+            print(f"stream: ERROR no shape on {name} ({number}/0)", file=sys.stderr)
             errors += 1
     if errors:
         print(f"stream: {errors} errors, no GDS written", file=sys.stderr)

@@ -1,4 +1,4 @@
-# Global and detailed routing on M2 to M7
+# Global routing on M2 to M7, and repair on the global routes
 
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] read_corners.tcl]
@@ -9,6 +9,27 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+
+# Upsize the clock gates of the memories: an ICGx1 drove each macro clock pin at a slew of
+# up to 381 ps against the limit of 320 after the clock-tree stage, and the tree builder
+# leaves clock gates alone
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gclk getITerms] {
+    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
+      incr upsized
+      break
+    }
+  }
+}
+puts "route: upsized $upsized memory clock gates to ICGx4"
+detailed_placement
+check_placement -verbose
 
 # Route every net on M2 to M7. The stock 25% reduction gave no overflow in the
 # global-route trial with the real grid; the route stops on any overflow.
@@ -42,17 +63,6 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
 unset_case_analysis [get_ports {scan_en test_mode}]
-write_db $output_dir/$::env(DESIGN).grt.odb
-
-# Detailed routing; the database is written even with markers, which the ECO stage and
-# sign-off's routing check then see
-detailed_route -output_drc $output_dir/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
-set report [open $output_dir/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "route: detailed route left $markers markers"
-
 write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
 puts "route: wrote $::env(OUTPUT)"
+
