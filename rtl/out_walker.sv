@@ -83,22 +83,25 @@ module out_walker (
   // row window
   logic [1:0]       slot_valid;
   logic [1:0][8:0]  slot_row;
-  logic [1:0][8:0]  slot_row_before;
   logic [1:0]       slot_pending;
   logic [1:0][8:0]  pending_row;
   logic [127:0]     slot_data [2];
   logic [8:0]       cursor_row;
   logic [8:0]       next_row;
+  logic [1:0]       slot_hit;
+  logic             last_row;
   logic             have_cursor_row;
   logic             have_next_row;
   logic             walking;
 
+  // Slot p holds rows of parity p. slot_hit[p] is a register kept equal to
+  // "slot p holds the cursor row, or the row after it", whichever has parity
+  // p, and last_row one kept equal to "the cursor row is the last of the
+  // half", so the NDP read request starts from flops.
   assign cursor_row = cursor[12:4];
   assign next_row = cursor_row + 9'd1;
-  assign have_cursor_row = slot_valid[cursor_row[0]] & (slot_row[cursor_row[0]] == cursor_row);
-  // Compare the row before each slot's row with the cursor row, which avoids
-  // an increment ahead of the compare.
-  assign have_next_row = slot_valid[next_row[0]] & (slot_row_before[next_row[0]] == cursor_row);
+  assign have_cursor_row = slot_hit[cursor_row[0]];
+  assign have_next_row = slot_hit[next_row[0]];
   assign walking = (state == HEAD) | (state == ENTRIES) | (state == CHECK_NDP) | (state == HEAD_SUM) | (state == HEAD_CHECK);
 
   // request the cursor row first, then the row after it
@@ -106,17 +109,8 @@ module out_walker (
   logic       fetch_next;
   logic [8:0] fetch_row;
 
-  // compare both slots before selecting by the cursor row's parity
-  logic [1:0] cursor_held;
-  logic [1:0] next_held;
-
-  for (genvar p = 0; p < 2; p++) begin : g_held
-    assign cursor_held[p] = (slot_valid[p] & (slot_row[p] == cursor_row)) | slot_pending[p];
-    assign next_held[p] = (slot_valid[p] & (slot_row_before[p] == cursor_row)) | slot_pending[p];
-  end
-
-  assign fetch_cursor = ~cursor_held[cursor_row[0]];
-  assign fetch_next = ~next_held[next_row[0]] & (cursor_row != 9'h1FF);
+  assign fetch_cursor = ~slot_hit[cursor_row[0]] & ~slot_pending[cursor_row[0]];
+  assign fetch_next = ~slot_hit[next_row[0]] & ~slot_pending[next_row[0]] & ~last_row;
   assign fetch_row = fetch_cursor ? cursor_row : next_row;
   assign ndp_read_valid = walking & (fetch_cursor | fetch_next);
   assign ndp_read_bank = {half, fetch_row[0]};
@@ -156,7 +150,6 @@ module out_walker (
       slot_valid <= 2'b00;
       slot_pending <= 2'b00;
       slot_row <= '0;
-      slot_row_before <= {2{9'h1FF}};
       pending_row <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -165,7 +158,6 @@ module out_walker (
         end else if (return2_valid & (return2_slot == p[0])) begin
           slot_valid[p] <= 1'b1;
           slot_row[p] <= pending_row[p];
-          slot_row_before[p] <= pending_row[p] - 9'd1;
         end
         if (fetch_issue & (fetch_row[0] == p[0])) begin
           slot_pending[p] <= 1'b1;
@@ -282,6 +274,10 @@ module out_walker (
   assign token_push = (state == FINISH) & entry_credit;
   assign block_ready = (state == IDLE) & (slot_pending == 2'b00);
 
+  logic head_ok;
+
+  assign head_ok = head_signature_ok & head_length_ok & (head_end <= {3'd0, block_bytes}) & (head_visited <= {3'd0, block_bytes});
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -351,7 +347,7 @@ module out_walker (
         end
 
         HEAD_CHECK: begin
-          if (head_signature_ok & head_length_ok & (head_end <= {3'd0, block_bytes}) & (head_visited <= {3'd0, block_bytes})) begin
+          if (head_ok) begin
             visited <= head_visited;
             cursor <= cursor + {9'd0, header_size};
             remaining <= head_length - {11'd0, header_size};
@@ -388,6 +384,70 @@ module out_walker (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The next cursor row is the cursor row, the row after it when a step
+  // crosses a row, or the row of the next NDP.
+  logic cursor_step;
+  logic cursor_jump;
+
+  assign cursor_step = (entry_take & (ntb32 ? cursor[3] : (cursor[3:2] == 2'd3)))
+                     | ((state == HEAD_CHECK) & head_ok & (ntb32 | cursor[3]));
+  assign cursor_jump = entries_done & (next_index != 16'd0);
+
+  // slot hits for the next cursor and slot rows
+  for (genvar p = 0; p < 2; p++) begin : g_hit
+    logic       slot_load;
+    logic [7:0] slot_addr_next;
+    logic [7:0] hold_addr;
+    logic [7:0] step_addr;
+    logic [7:0] jump_addr;
+
+    assign slot_load = return2_valid & (return2_slot == p[0]);
+    assign slot_addr_next = slot_load ? pending_row[p][8:1] : slot_row[p][8:1];
+
+    // row address this slot must hold for each next cursor row
+    assign hold_addr = cursor[12:5] + {7'd0, cursor[4] & ~p[0]};
+    assign step_addr = cursor[12:5] + {7'd0, cursor[4] | ~p[0]};
+    assign jump_addr = next_index[12:5] + {7'd0, next_index[4] & ~p[0]};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_hit[p] <= 1'b0;
+      end else if (state == IDLE) begin
+        slot_hit[p] <= 1'b0;
+      end else if (cursor_jump) begin
+        slot_hit[p] <= (slot_load | slot_valid[p]) & (slot_addr_next == jump_addr);
+      end else if (cursor_step) begin
+        slot_hit[p] <= (slot_load | slot_valid[p]) & (slot_addr_next == step_addr);
+      end else begin
+        slot_hit[p] <= (slot_load | slot_valid[p]) & (slot_addr_next == hold_addr);
+      end
+    end
+  end
+
+  // last row for the next cursor row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_row <= 1'b0;
+    end else if ((state == IDLE) & block_valid & block_ready) begin
+      last_row <= block_ndp_index[12:4] == 9'h1FF;
+    end else if (cursor_jump) begin
+      last_row <= next_index[12:4] == 9'h1FF;
+    end else if (cursor_step) begin
+      last_row <= cursor_row == 9'h1FE;
+    end else begin
+      last_row <= cursor_row == 9'h1FF;
+    end
+  end
+
+  // row flags equal the compares they stand for
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (last_row == (cursor_row == 9'h1FF));
+      assert (have_cursor_row == (slot_valid[cursor_row[0]] & (slot_row[cursor_row[0]] == cursor_row)));
+      assert (have_next_row == (slot_valid[next_row[0]] & (slot_row[next_row[0]] == next_row)));
     end
   end
 

@@ -76,6 +76,7 @@ for seed in $SEEDS; do
       grep -e '^CDC' -e '^FIGURE' "$log"
       [ $status -eq 0 ] || fail "simulator exit status $status"
       grep -q '^CDC FAIL' "$log" && fail "see $log"
+      grep -q '^ERROR: ' "$log" && fail "an assertion or \$error fired, see $log"
       grep -q '^CDC PASS$' "$log" || fail "no pass line in $log"
     done
   done

@@ -61,6 +61,7 @@ for seed in $SEEDS; do
   grep -e '^IN_CHECK' -e '^FIGURE' "$log" | grep -v '^IN_CHECK case'
   [ $status -eq 0 ] || fail "simulator exit status $status"
   grep -q '^IN_CHECK FAIL' "$log" && fail "see $log"
+  grep -q '^ERROR: ' "$log" && fail "an assertion or \$error fired, see $log"
   grep -q '^IN_CHECK PASS$' "$log" || fail "no pass line in $log"
 done
 echo "IN_CHECK PASS"

@@ -36,6 +36,7 @@ status=$?
 cat "$BUILD/sim.log"
 [ $status -eq 0 ] || fail "simulator exit status $status"
 grep -q '^OUT_READER FAIL' "$BUILD/sim.log" && fail "see $BUILD/sim.log"
+grep -q '^ERROR: ' "$BUILD/sim.log" && fail "an assertion or \$error fired, see $BUILD/sim.log"
 grep -q '^FIGURE out_cycles_per_beat_fill ' "$BUILD/sim.log" || fail "no fill figure"
 grep -q '^FIGURE out_cycles_per_beat_nofill ' "$BUILD/sim.log" || fail "no nofill figure"
 tail -n 3 "$BUILD/sim.log" | grep -q '^OUT_READER PASS$' || fail "no pass line in $BUILD/sim.log"
