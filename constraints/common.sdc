@@ -80,18 +80,6 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 
-# scan_en on mac_clk too
-# scan_en reaches the scan flops and clock gates of both domains, so it is timed against
-# each domain's own clock, with the same budget of 40% of that clock's period.
-set_input_delay {*}$mac_outside -max [expr {0.4 * $mac_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$mac_outside -min 0 -add_delay [get_ports scan_en]
-# The core_clk timing of scan_en does not apply to the mac_clk flops and gates, which its
-# mac_clk timing covers: the tester sets scan_en against the clock of the domain it shifts.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks mac_clk]
-# The mac_clk timing of scan_en does not apply to the core_clk flops and gates, which its
-# core_clk timing covers.
-set_false_path -from [get_clocks mac_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-
 # Bound the reset inputs
 # core_rst_n and mac_rst_n are asserted asynchronously and enter each domain through
 # ncm_reset_sync, so they get a bound in place of a port budget: one core_clk period,

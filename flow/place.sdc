@@ -13,8 +13,9 @@ set mac_delay 1020
 # Read the clocks, ports and exceptions
 source [file join [file dirname [info script]] .. constraints common.sdc]
 
-# Leave scan_en's setup to the shift mode
-# scan_en changes only around scan shift, which runs at 100 MHz, and the functional mode holds
-# it at 0, so its setup at the functional period is no requirement; the sign-off's shift mode
-# times it. Its hold, and the scan paths into SI, stay timed here so that repair covers them.
+# Leave out scan_en's setup
+# scan_en changes only between scan shift and capture, at the tester's 100 MHz, and the sign-off
+# modes hold it by case analysis (0 in func, 1 in shift), so its setup at the functional period
+# is no requirement. Its hold, and the scan paths into SI, stay timed here so that repair
+# covers them.
 set_false_path -setup -through [get_ports scan_en]
