@@ -37,7 +37,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose -congestion_report_file $output_dir/route_congestion.rpt
 
-# Repair slew, capacitance and timing on the global routes, at both corners
+# Repair slew, capacitance and setup on the global routes, at both corners. Hold was repaired
+# after the clock tree and is repaired again in the ECO stage with extracted parasitics: here,
+# with 3,997 endpoints to mend, it had not ended after 50 minutes of incremental routing.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "route: at global route, before repair"
@@ -49,7 +51,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $output_dir/route_congestion_incr.rpt
 global_connect
