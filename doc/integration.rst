@@ -77,6 +77,14 @@ Route the USB controller's streams to the west edge and the MAC's streams to
 the east edge within these budgets. In functional operation ``scan_en`` and
 ``test_mode`` must be 0.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 1af2d07 on, the change that moved the OUT
+walker's row compares one cycle earlier. From then on a change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, and its
+commit names that reason.
+
 Outline
 -------
 

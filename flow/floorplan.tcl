@@ -40,6 +40,17 @@ set width_step 0.432
 set height_step 2.16
 set core_width [expr {round($width_raw / $width_step) * $width_step}]
 set core_height [expr {round($height_raw / $height_step) * $height_step}]
+
+# Keep the outline fixed at RTL freeze: the frozen RTL's synthesis gave this core at 56%.
+# A netlist that would size it otherwise is reported, and the utilization below shows
+# what the fixed core gives it.
+set frozen_width 256.608
+set frozen_height 159.84
+if {abs($core_width - $frozen_width) > 1e-6 || abs($core_height - $frozen_height) > 1e-6} {
+  puts "floorplan: this netlist would size the core [format %.3f $core_width] x [format %.2f $core_height] um; the frozen outline is kept"
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

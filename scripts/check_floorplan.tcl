@@ -41,6 +41,8 @@ result [expr {abs($utilization - 56.0) <= 0.5}] utilization \
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - 1.6) <= 0.02}] outline \
   "core [format %.3f $core_width] x [format %.3f $core_height] um, [format %.3f $aspect]:1 (1.6 +/- 0.02)"
+result [expr {abs($core_width - 256.608) < 1e-6 && abs($core_height - 159.84) < 1e-6}] frozen_outline \
+  "core [format %.3f $core_width] x [format %.3f $core_height] um (frozen at RTL freeze: 256.608 x 159.84)"
 
 # Read the placed design
 read_db $::env(DB)
