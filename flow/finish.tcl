@@ -4,8 +4,9 @@ read_db $::env(INPUT)
 source [file join [file dirname [info script]] read_libs.tcl]
 set block [ord::get_db_block]
 
-# Fill the empty sites of the rows with filler cells, which carry only the rails
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the empty sites of the rows with filler cells, which carry only the rails; each
+# threshold flavor has its own, since the placer keeps implants apart (DPL-0050)
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
