@@ -31,7 +31,10 @@ the test or run that covers it.
      - IR estimate of the floorplan trials (runs/floorplan-ir.rst: 2.43%
        with the planned rows; the upright fallback is estimated in its own
        record), the strap track share printed by the power-grid stage, and
-       the IR check of every full sign-off run
+       the IR check of every full sign-off run. Sign-off's first figure
+       (runs/full-01.rst, upright fallback): 8.84% on VDD and 8.69% on VSS
+       at 88.9 mW, of which 22.5 mW in the logic against the 10 mW budgeted;
+       not met
    * - 2
      - A 2,000-byte frame arrives with 1,522 bytes left in an 8 KB block. Its
        length is known only at ``tlast``, so it would run 31 rows into the

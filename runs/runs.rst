@@ -107,3 +107,21 @@ Areas are standard cells without macros, at the stage reached.
      -
      - 9,880 at synthesis
      - `place-02 <place-02.rst>`_
+   * - full-01
+     - sign-off (clock trees, global and detailed route, fill, GDS; no ECO)
+     - -228.46 (SS, extracted)
+     - -13,780
+     - -242.75 (SS), -226.66 (FF)
+     - 0
+     - 0 (router), 0 (deck, 92 of 459 windows)
+     - 13,461
+     - `full-01 <full-01.rst>`_
+   * - place-03
+     - placement of the frozen RTL (CI run of commit c207eed, 4 threads)
+     - -50.88
+     - -586
+     - not judged
+     -
+     -
+     - 9,925 at synthesis
+     - `full-01 <full-01.rst>`_ (last section)
