@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Cells that repair may not use: the thin xp variants (poor pin access), scan and
 # plain flops, latches and clock gates
@@ -41,6 +41,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Upsize the clock gates of the memories: an ICGx1 drove each macro clock pin at a slew of
+# up to 381 ps against the limit of 320 after the clock-tree stage, and the tree builder
+# leaves clock gates alone. Done ahead of the tree, so that balancing sees their delay;
+# legalization follows the tree.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gclk getITerms] {
+    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
+      incr upsized
+      break
+    }
+  }
+}
+puts "cts: upsized $upsized memory clock gates to ICGx4"
+
 # Build the trees: SLVT buffers, sinks clustered at the sizes that the builder finds, the
 # root nets on the non-default rule
 set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
@@ -49,6 +69,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers \
   -repair_clock_nets -apply_ndr root_only
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Balance the gated branches against the free-running registers
+source [file join [file dirname [info script]] balance_gates.tcl]
+foreach port_name {core_clk mac_clk} {
+  balance_clock $port_name BUFx2_ASAP7_75t_SL 10 6 0.75 40
+}
 report_clock_skew -setup
 report_clock_skew -hold
 

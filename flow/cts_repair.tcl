@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -25,7 +25,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # scan_en and test_mode stay free, so that shift paths are repaired too.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+# Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), delay cells that the
+# xp pattern bars elsewhere: with plain buffers, which are fast at FF, the first full run
+# took 13,830 of them and still ended 44 ps short
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 

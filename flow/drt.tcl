@@ -7,7 +7,7 @@ set output_dir [file dirname $::env(OUTPUT)]
 
 # Route on the layers of the global routes; the database is written even with markers,
 # which the ECO stage and sign-off's routing check then see
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $output_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set report [open $output_dir/route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]

@@ -1,5 +1,9 @@
-# ECO on the routed database: time it with extracted parasitics, and where setup or
-# hold fails, repair, reroute the touched nets and time it again
+# ECO on the routed database
+#
+# Reads the parasitics that eco_time.tcl extracted in a session of its own. Setup is
+# mended with threshold-voltage swaps, which need no new routes; hold, slew and
+# capacitance misses get new or resized cells, and the nets on every cell that changed or
+# moved are routed again. eco_time.tcl then times the result.
 
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] read_corners.tcl]
@@ -9,64 +13,65 @@ set output_dir [file dirname $::env(OUTPUT)]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
 
-# Extract the routed wires with the kit's rules, and time both corners with them
-proc extract {name} {
-  global platform output_dir
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $output_dir/$name.spef
-  }
+# Time both corners with the parasitics that eco_time.tcl extracted from this database
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
 }
-
-# Worst slack in ps (the command gives seconds)
-proc worst_ps {min_max} {
-  return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+set summary [open $::env(SUMMARY)]
+set figures [gets $summary]
+close $summary
+if {![regexp {^setup (\S+) hold (\S+) free_setup (\S+) free_hold (\S+) slew (\d+) capacitance (\d+)$} $figures \
+      -> setup hold free_setup free_hold slews capacitances]} {
+  error "eco: unparsed summary from eco_time.tcl: $figures"
 }
-
-# Report the functional mode and return setup and hold slack (ps)
-proc report_func {title} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts "eco: $title"
-  report_checks -path_delay max -corner slow -group_path_count 2 -format full_clock_expanded -digits 1
-  report_checks -path_delay min -corner fast -group_path_count 2 -format full_clock_expanded -digits 1
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  set setup [worst_ps max]
-  set hold [worst_ps min]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  # Shift-mode paths too: with scan_en free, both branches of each scan mux are timed
-  set free_setup [worst_ps max]
-  set free_hold [worst_ps min]
-  puts "eco: with the test controls free, setup [format %.1f $free_setup] ps, hold [format %.1f $free_hold] ps"
-  return [list $setup $hold $free_setup $free_hold]
-}
-
-define_process_corner -ext_model_index 0 X
-extract eco_before
-lassign [report_func "routed, extracted"] setup hold free_setup free_hold
-puts "eco: routed: func setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-
-if {$setup >= 0 && $hold >= 0 && $free_setup >= 0 && $free_hold >= 0} {
+puts "eco: routed: func setup $setup ps, hold $hold ps; test controls free: setup $free_setup ps, hold $free_hold ps; $slews slew and $capacitances capacitance violations"
+if {$setup >= 0 && $hold >= 0 && $free_setup >= 0 && $free_hold >= 0 && $slews == 0 && $capacitances == 0} {
   puts "eco: nothing to repair"
   write_db $::env(OUTPUT)
   exit
 }
 
-# Note each cell's master and place, to find what the repair touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Follow the changes in the global router from here: a cell swap without it crashes in
+# the router's callback
+global_route -start_incremental
+
+# Setup: threshold-voltage swaps alone, which keep each cell's footprint and pins, so that
+# the routes stand as they are
+repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -max_passes 10000 -skip_last_gasp
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco: after threshold-voltage swaps, func setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$hold >= 0 && $slews == 0 && $capacitances == 0} {
+  puts "eco: no new cells needed"
+  global_route -end_incremental
+  write_db $::env(OUTPUT)
+  exit
 }
 
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Note each cell's footprint and place, to find what the repair touched; a swap between
+# threshold-voltage flavors keeps the footprint, pins and routes
+proc footprint {inst} {
+  return [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [footprint $inst]
+}
+
+# Hold, slew and capacitance: new and resized cells, on the extracted parasitics; the nets
+# that repair changes get wire-load estimates. Estimating from the global routes instead
+# reroutes each changed net at every timing update, and hold repair on the first full run
+# had made no pass after 6 minutes that way. Since these nets are routed again anyway,
+# setup gets the full set of moves here too.
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 
@@ -76,8 +81,7 @@ set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     continue
   }
   incr changed
@@ -106,9 +110,5 @@ set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "eco: detailed route left $markers markers"
 
-# Write the database before extraction, which drops the router's patches
 write_db $::env(OUTPUT)
-
-extract eco_after
-lassign [report_func "after the ECO, extracted"] setup hold free_setup free_hold
-puts "eco: after the ECO: func setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+puts "eco: wrote $::env(OUTPUT)"

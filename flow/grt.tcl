@@ -10,30 +10,12 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
 
-# Upsize the clock gates of the memories: an ICGx1 drove each macro clock pin at a slew of
-# up to 381 ps against the limit of 320 after the clock-tree stage, and the tree builder
-# leaves clock gates alone
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
-    continue
-  }
-  set gclk [[$inst findITerm GCLK] getNet]
-  foreach iterm [$gclk getITerms] {
-    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
-      $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
-      incr upsized
-      break
-    }
-  }
-}
-puts "route: upsized $upsized memory clock gates to ICGx4"
-detailed_placement
-check_placement -verbose
-
-# Route every net on M2 to M7. The stock 25% reduction gave no overflow in the
-# global-route trial with the real grid; the route stops on any overflow.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route signals on M2 to M7 and clocks on M4 to M7. The stock 25% reduction gave no
+# overflow in the global-route trial with the real grid; the route stops on any overflow.
+# On M2 and M3 a wire has about twice the resistance per um of M4 and M5, and in the
+# first full run a clock leaf detoured on them reached a 583 ps slew; the tree was
+# built and repaired with M5 wires, so the clocks now keep to the layers it assumed.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose -congestion_report_file $output_dir/route_congestion.rpt
 

@@ -306,7 +306,57 @@ proc buffer_tree {net_name cell limit} {
 }
 
 unset_dont_touch [get_nets [$scan_enable getName]]
-buffer_tree [$scan_enable getName] BUFx6f_ASAP7_75t_L 20
+
+# Put a buffer behind every data input, so that no port meets logic directly: the resets
+# went straight to their synchronizers and the scan inputs to their first flops. The
+# clock inputs are left to the tree builder. Stop on an input still without one.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unbuffered {}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![sta::LibertyCell_is_buffer [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]]} {
+      lappend unbuffered [$bterm getName]
+      break
+    }
+    lappend port_buffers $inst
+  }
+}
+if {[llength $unbuffered] > 0} {
+  error "place: [llength $unbuffered] inputs meet logic without a buffer: [lrange $unbuffered 0 9]"
+}
+
+# The scan enable's tree hangs below its port buffer
+set scan_enable_loads {}
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend scan_enable_loads [$iterm getInst]
+  }
+}
+if {[llength $scan_enable_loads] != 1} {
+  error "place: scan_en drives [llength $scan_enable_loads] loads after the port buffers, not one"
+}
+buffer_tree [[[[lindex $scan_enable_loads 0] findITerm Y] getNet] getName] BUFx6f_ASAP7_75t_L 20
+
+# Keep the port buffers through the later repairs, which may remove buffers
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+puts "place: [llength $port_buffers] input port buffers"
 
 # Repair slew, capacitance and fanout, then legalize. scan_en and test_mode are free in the
 # flow constraints, so their nets are timed and repaired too.

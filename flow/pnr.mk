@@ -154,10 +154,16 @@ grt: $(GRT_DB)
 route: $(ROUTED_DB)
 
 $(STAMPS)/eco.md5: FORCE
-	$(call content_stamp,flow/eco.tcl flow/read_corners.tcl,$(REPAIR_ENV))
+	$(call content_stamp,flow/eco.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV))
 
+# Extracted timing before and after the ECO, each in a session of its own
 $(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
-	INPUT=$(ROUTED_DB) OUTPUT=$@ $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco.log
+	INPUT=$(ROUTED_DB) SPEF=$(PNR_DIR)/eco_before.spef SUMMARY=$(PNR_DIR)/eco_before.txt SDC=$(PNR_SDC) \
+	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_before.log
+	INPUT=$(ROUTED_DB) OUTPUT=$@ SPEF=$(PNR_DIR)/eco_before.spef SUMMARY=$(PNR_DIR)/eco_before.txt \
+	  $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco.log
+	INPUT=$@ SPEF=$(PNR_DIR)/eco_after.spef SUMMARY=$(PNR_DIR)/eco_after.txt SDC=$(PNR_SDC) \
+	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_after.log
 
 eco: $(ECO_DB)
 

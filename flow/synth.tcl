@@ -61,15 +61,26 @@ hierarchy -check -top $design
 # chains take the Kogge-Stone map, because the kit's FAx1 chains are slow at SS.
 synth -top $design -flatten -noabc -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -flatten -noabc -run fine: \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Finish synthesis keeping every single-bit flop
+# These are the steps of synth's fine stage. Each opt that sees single-bit flops,
+# here and after the renaming, gets -keepdc, so that no flop is tied to its
+# constant D or joined to a flop with the same D. Such flops match the RTL only
+# after a clock edge, not from any start state, so the rtl check finds RTL
+# registers without a partner (in_drain's low byte count bits and out_keep,
+# out_reader's slot_bank half bits) and fails every register that reads them.
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
 
 # Name each flop after its register
 splitnets
 yosys rename -wire t:\$_*DFF*
-opt -purge
+opt -purge -keepdc
 
 # Map the flops
 dfflibmap -liberty $flop_lib {*}$dont_use_args
