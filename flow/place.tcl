@@ -352,7 +352,9 @@ if {[llength $scan_enable_loads] != 1} {
 }
 buffer_tree [[[[lindex $scan_enable_loads 0] findITerm Y] getNet] getName] BUFx6f_ASAP7_75t_L 20
 
-# Keep the port buffers through the later repairs, which may remove buffers
+# Keep the port buffers through the later repairs, which may remove buffers; connect their
+# supply pins first, since global_connect passes over cells marked do-not-touch
+global_connect
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }
