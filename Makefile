@@ -67,6 +67,7 @@ help:
 	@echo "Settings (make VAR=value):"
 	@echo "  NUM_THREADS=$(NUM_THREADS)  threads for every tool"
 	@echo "  DESC_DEPTH=$(DESC_DEPTH)  descriptor-queue depth passed to synthesis (16 to 30)"
+	@echo "  RECORD=1  make signoff writes its figures to runs/signoff.csv"
 	@echo "  FLOW_HOME=$(FLOW_HOME)"
 	@echo "Each stage reruns only when the content of its inputs changes (md5 stamps in $(BUILD)/stamps/)."
 
@@ -129,11 +130,14 @@ early: $(PLACED_DB)
 
 # Full sign-off: the flow to GDS, the sign-off command in every mode and corner, and the
 # project's own scripts. Every part runs even after one fails; the target fails if any did.
+# RECORD=1 writes the run's figures to runs/signoff.csv, which the record check compares
+# every later run with; commit the file after such a run.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+RECORD ?=
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_TOML) --out $(SIGNOFF_OUT) -j $(NUM_THREADS) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	bash tests/scan_shift/run.sh $(FINAL_DB) || status=1; \
