@@ -21,10 +21,29 @@ report_worst_slack -min
 report_tns
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Take the do-not-touch marks off the input port buffers: hold repair cannot put a buffer
+# between a port and a do-not-touch load (RSZ-3009 on scan_in). The setup repairs from here
+# on keep every buffer (-skip_buffer_removal), the port buffers with them.
+set unmarked 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        $inst setDoNotTouch 0
+        incr unmarked
+        break
+      }
+    }
+  }
+}
+puts "cts_repair: do-not-touch taken off $unmarked port buffers"
+
 # Repair slew and capacitance, then setup at the slow and hold at the fast corner.
 # scan_en and test_mode stay free, so that shift paths are repaired too.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000 \
+  -skip_buffer_removal
 # Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), delay cells that the
 # xp pattern bars elsewhere: with plain buffers, which are fast at FF, the first full run
 # took 13,830 of them and still ended 44 ps short
@@ -36,7 +55,8 @@ check_placement -verbose
 
 # Repair the setup paths that hold buffers or legalization lengthened
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000 \
+  -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -32,7 +32,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000 \
+  -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $output_dir/route_congestion_incr.rpt
 global_connect

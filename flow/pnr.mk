@@ -121,6 +121,10 @@ FINAL_DEF  := $(PNR_DIR)/final.def
 SETUP_MARGIN ?= 15
 HOLD_MARGIN  ?= 12
 REPAIR_ENV   := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SDC=$(PNR_SDC)
+# ECO_CELLS=1 lets the ECO stage add and resize cells and reroute their nets; by default it
+# makes threshold-voltage swaps alone, since the incremental detailed route stopped on a
+# pin without an access point (DRT-1231) in every trial on the first full run's database
+ECO_CELLS    ?= 0
 
 .PHONY: cts grt route eco final gds
 
@@ -154,14 +158,14 @@ grt: $(GRT_DB)
 route: $(ROUTED_DB)
 
 $(STAMPS)/eco.md5: FORCE
-	$(call content_stamp,flow/eco.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV))
+	$(call content_stamp,flow/eco.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV) ECO_CELLS=$(ECO_CELLS))
 
 # Extracted timing before and after the ECO, each in a session of its own
 $(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
 	INPUT=$(ROUTED_DB) SPEF=$(PNR_DIR)/eco_before.spef SUMMARY=$(PNR_DIR)/eco_before.txt SDC=$(PNR_SDC) \
 	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_before.log
 	INPUT=$(ROUTED_DB) OUTPUT=$@ SPEF=$(PNR_DIR)/eco_before.spef SUMMARY=$(PNR_DIR)/eco_before.txt \
-	  $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco.log
+	  ECO_CELLS=$(ECO_CELLS) $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco.log
 	INPUT=$@ SPEF=$(PNR_DIR)/eco_after.spef SUMMARY=$(PNR_DIR)/eco_after.txt SDC=$(PNR_SDC) \
 	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_after.log
 
