@@ -77,7 +77,8 @@ if {!$::env(ECO_CELLS) || ($hold >= 0 && $moved == 0)} {
   } else {
     puts "eco: ECO_CELLS=0: threshold-voltage swaps alone; hold [format %.1f $hold] ps and any slew misses are left as they are"
   }
-  global_route -end_incremental
+  # No global_route -end_incremental here: it removes the detailed wires of every net that
+  # a swap marked (659 nets in full run 02's first ECO), and the swaps need no new route
   write_db $::env(OUTPUT)
   exit
 }

@@ -10,6 +10,22 @@ read_db $::env(INPUT)
 source [file join [file dirname [info script]] read_corners.tcl]
 set block [ord::get_db_block]
 
+# Stop on a net of two or more pins without a routed wire: extraction would time it as an
+# ideal wire, and the layout would be open there
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco_time: [llength $unrouted] nets of $::env(INPUT) have no routed wire: [lrange $unrouted 0 4]"
+}
+puts "eco_time: every net of two or more pins has a routed wire"
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
