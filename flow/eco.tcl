@@ -40,8 +40,10 @@ proc footprint {inst} {
   return [list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
 }
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Follow the changes in the global router from here: a cell swap without it crashes in
@@ -77,9 +79,21 @@ if {!$::env(ECO_CELLS) || ($hold >= 0 && $moved == 0)} {
   } else {
     puts "eco: ECO_CELLS=0: threshold-voltage swaps alone; hold [format %.1f $hold] ps and any slew misses are left as they are"
   }
-  # No global_route -end_incremental here: it removes the detailed wires of every net that
-  # a swap marked (659 nets in full run 02's first ECO), and the swaps need no new route
-  write_db $::env(OUTPUT)
+  # Write the swaps for eco_swap.tcl, which makes them on the routed database in a session
+  # without the global router: here the router removes the detailed wires of every net
+  # that a swap touched (659 nets in full run 02's first ECO), even without
+  # global_route -end_incremental
+  set swaps [open $::env(SWAPS) w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts $swaps "$name [[$inst getMaster] getName]"
+      incr count
+    }
+  }
+  close $swaps
+  puts "eco: $count threshold-voltage swaps written to $::env(SWAPS)"
   exit
 }
 

@@ -158,14 +158,18 @@ grt: $(GRT_DB)
 route: $(ROUTED_DB)
 
 $(STAMPS)/eco.md5: FORCE
-	$(call content_stamp,flow/eco.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV) ECO_CELLS=$(ECO_CELLS))
+	$(call content_stamp,flow/eco.tcl flow/eco_swap.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV) ECO_CELLS=$(ECO_CELLS))
 
 # Extracted timing before and after the ECO, each in a session of its own
 $(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
 	INPUT=$(ROUTED_DB) SPEF=$(PNR_DIR)/eco_before.spef SUMMARY=$(PNR_DIR)/eco_before.txt SDC=$(PNR_SDC) \
 	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_before.log
 	INPUT=$(ROUTED_DB) OUTPUT=$@ SPEF=$(PNR_DIR)/eco_before.spef SUMMARY=$(PNR_DIR)/eco_before.txt \
-	  ECO_CELLS=$(ECO_CELLS) $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco.log
+	  SWAPS=$(PNR_DIR)/eco_swaps.txt ECO_CELLS=$(ECO_CELLS) $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 \
+	  | tee $(PNR_DIR)/eco.log
+	if [ "$(ECO_CELLS)" = 0 ]; then \
+	  INPUT=$(ROUTED_DB) OUTPUT=$@ SWAPS=$(PNR_DIR)/eco_swaps.txt $(RUN_OPENROAD) flow/eco_swap.tcl 2>&1 \
+	    | tee $(PNR_DIR)/eco_swap.log; fi
 	INPUT=$@ SPEF=$(PNR_DIR)/eco_after.spef SUMMARY=$(PNR_DIR)/eco_after.txt SDC=$(PNR_SDC) \
 	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_after.log
 
