@@ -34,7 +34,9 @@ the test or run that covers it.
        the IR check of every full sign-off run. Sign-off's first figure
        (runs/full-01.rst, upright fallback): 8.84% on VDD and 8.69% on VSS
        at 88.9 mW, of which 22.5 mW in the logic against the 10 mW budgeted;
-       not met
+       not met. The grid study on that layout (runs/ir-grid-study.rst)
+       reached 3.79% / 4.00% at best with an M6 mesh and a bridged M5
+       column, limited by the M7 straps over the east column
    * - 2
      - A 2,000-byte frame arrives with 1,522 bytes left in an 8 KB block. Its
        length is known only at ``tlast``, so it would run 31 rows into the

@@ -116,6 +116,16 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router), 0 (deck, 92 of 459 windows)
      - 13,461
      - `full-01 <full-01.rst>`_
+   * - full-02
+     - ``make signoff`` from a clean checkout, frozen RTL (commit c75c6bc's
+       scripts; ECO with threshold-voltage swaps)
+     - -99.9 (SS, extracted)
+     - -123
+     - -96.1 (SS), -116.2 (FF)
+     - 0
+     - 0 (router), 0 (deck, 92 of 459 windows)
+     - 13,507
+     - `full-02 <full-02.rst>`_
    * - place-03
      - placement of the frozen RTL (CI run of commit c207eed, 4 threads)
      - -50.88

@@ -8,70 +8,73 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-01.png" alt="Routed layout of the first full run" width="480">
+<img src="runs/images/full-02.png" alt="Routed layout of full run 02" width="480">
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen (doc/integration.rst,
-RTL freeze) and the outline is fixed with it. The flow now runs from
-synthesis to GDS: scan stitching, clock trees for both clocks, timing repair
-at the slow and fast corners, global and detailed routing on M2 to M7, an
-ECO stage on the routed database (written, not yet run), fill and the GDS
-stream. The first full
-run (runs/full-01.rst) took the RTL of the run before the freeze through
-detailed routing and into sign-off; its misses are listed in
-`signoff/pending` with their figures. The frozen RTL has been placed but has
-not yet been through the whole flow.
+RTL freeze) and the outline is fixed with it. `make signoff` has been run
+once from a clean checkout on the frozen RTL (runs/full-02.rst): synthesis,
+placement with scan, clock trees with the gated branches balanced, repair at
+the slow and fast corners, global and detailed routing (clocks on M4 to M7),
+the ECO stage, fill, the GDS stream, the sign-off command and the project's
+own scripts. Its misses are listed in `signoff/pending` with their figures.
 
 The banks stand upright in columns, which is the plan's fallback. The
 planned rows of rotated banks could not be routed: the router finds no
 access point on a rotated `fakeram` pin (runs/floorplan-macro-pins.rst).
-The IR target is missed in this floorplan.
+The IR target is missed in this floorplan, and a study of the power grid
+alone (runs/ir-grid-study.rst) found no grid within the rules that meets it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | -228.5 ps (217 endpoints; TT -10.8 ps, FF met) | runs/full-01.rst |
-| Hold at FF (and SS, TT) | 0 ps | -226.7 ps at FF, -242.8 ps at SS | runs/full-01.rst |
-| Setup at SS, placed (before routing) | within 45 ps of 909 ps | -50.9 ps on the frozen RTL (-155.9 ps in full-01) | runs/full-01.rst |
-| Static IR drop per rail (sign-off) | at most 3% | 8.84% VDD, 8.69% VSS at 88.9 mW | runs/full-01.rst |
-| Clock slew, port-register skew | 60 ps, 45.5 ps | 583 ps at one leaf, 69.8 ps | runs/full-01.rst |
-| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-01.rst |
-| GDS above M7 | none | none (own check) | runs/full-01.rst |
-| SLVT share | at most 28% of cells | 10.1% of 100,236 routed cells | runs/full-01.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 7.03%, M7 24.66% | runs/full-01.rst |
-| Starting utilization | 56% | 56.16% on the frozen outline (56.14% in full-01) | runs/full-01.rst |
+| Setup at SS, routed and extracted | 0 ps | -99.9 ps on 4 endpoints (TT +117.7 ps, FF met) | runs/full-02.rst |
+| Hold at SS, TT and FF | 0 ps | -96.1 ps at SS, -109.5 ps at TT, -116.2 ps at FF (885 endpoints) | runs/full-02.rst |
+| Setup at SS, placed (before routing) | within 45 ps of 909 ps | -31.7 ps | runs/full-02.rst |
+| Static IR drop per rail (sign-off) | at most 3% | 8.83% VDD, 8.72% VSS at 89.1 mW; 3.79% / 4.00% at best in the grid study | runs/full-02.rst, runs/ir-grid-study.rst |
+| Clock slew at TT, port-register skew at SS | 60 ps, 45.5 ps | 293 ps (223 pins over), 75.2 ps (3 of 478 registers over) | runs/full-02.rst |
+| Pin slew at SS | 320 ps | 181 pins over, worst 716 ps | runs/full-02.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-02.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | all 15,307 registers and 224 outputs | runs/full-02.rst |
+| GDS above M7 | none | none (own check) | runs/full-02.rst |
+| SLVT share | at most 28% of cells | 6.5% of 96,727 routed cells | runs/full-02.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 7.02%, M7 24.61% | runs/full-02.rst |
+| Starting utilization | 56% | 56.32% at the floorplan, 65.31% final | runs/full-02.rst |
 | Outline (frozen) | 1.6:1 at 56% | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 76,291 at DESC_DEPTH 16 (100,236 routed, fill left out) | runs/synth-01.rst, runs/full-01.rst |
-| Scan shift through every chain | all 16 | 16 of 16, 15,144 flops | runs/full-01.rst |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | `make ci` of commit c207eed |
+| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 (96,727 routed, fill left out) | runs/full-02.rst |
+| Scan shift through every chain | all 16 | 16 of 16, 15,291 flops | runs/full-02.rst |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-02.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
-| Line and branch coverage | 90% each | 99.81%, 99.16% | `make ci`, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make ci`, signoff mutants |
+| Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/full-02.rst, `make ci` |
 
-The full-run figures are those of runs/full-01.rst, made on the RTL before
-the freeze; the bench, coverage and mutant figures are those of the frozen RTL.
+The figures of the layout are those of full run 02 (runs/full-02.rst), made
+by `make signoff` from a clean checkout on the frozen RTL.
 
 Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- The clock trees are badly balanced: the tree builder puts the 105 clock
-  gates on a shallow tree of their own and adds delay buffers at the root of
-  the register tree; after routing the own clock check reads 437 ps of skew
-  on `core_clk`, and one leaf routed with a detour reaches its flops at a
-  slew of 583 ps. Hold repair needed 13,830 buffers after the tree, and
-  1,262 endpoints still fail hold at FF after routing.
-- The OUT reader's slot realignment (`read_slot` fanning out to about 120
-  loads through the 8:1 slot mux into `out_data`) is the worst setup path
-  left on the frozen RTL (-50.9 ps placed).
-- The sign-off `rtl` check fails on the layout of the first run while
-  `equiv` and `gatesim` pass: it finds 4,550 registers whose next states
-  differ from the RTL's over random starts, most in `in_block`, and 88 RTL
-  registers without a partner. The cause is not known yet
-  (runs/full-01.rst).
-- No bench steps the OUT walker's cursor into the last row of a half
-  (0x1FF); that case rests on the walker's assertions.
+- Clock gates and the routed clocks: after the tree, `flow/balance_gates.tcl`
+  brings each gate's registers to within -10 to +43 ps of the free-running
+  mean on the placement estimate, but the tree builder clusters gates within
+  168 um and puts a gated branch's buffers beside its gate. The OUT reader's
+  `g_stream[1]` out gate stands 40 um from its registers and 71 um from its
+  clock driver; the worst hold (-116.2 ps at FF), setup (-99.9 ps) and
+  port-skew paths of full-02 sit behind it, and the own clock check reads
+  259.7 ps of skew on `core_clk` after routing (437 ps in full-01).
+- Hold after routing is not repaired: the ECO stage makes threshold-voltage
+  swaps alone by default. Its cell path (`ECO_CELLS=1`) reroutes
+  incrementally, and on the first full run's database that route stopped on
+  a pin without an access point (DRT-1231) and, restarted, still had 74,237
+  markers after its first pass.
+- `usb_out_tready` is driven by a gate whose net also feeds logic, and has no
+  port buffer; the placement stage buffers inputs only.
+- No bench reached the OUT walker's last row (0x1FF) until
+  `tests/unit/run_out_walker.sh`; one mutant copy (an extra read of row 0 of
+  the same half) changes no port and survives it, and an early last-row flag
+  is caught only by the walker's assertion.
 - The scan shift simulation is zero-delay with one pattern a chain, so shift
   timing rests on sign-off's shift mode. The own clock check's failure on a
   missing report section is coded but was not seen on a spoiled input.
@@ -137,6 +140,14 @@ global routing, detailed routing, the ECO stage and fill to
 checkpoint under `build/` and runs again only when the content of its inputs
 changes. Set `NUM_THREADS` to pin the thread count (8 by default).
 
+The ECO stage times the routed database with parasitics extracted in a
+session of its own (`flow/eco_time.tcl`, before and after) and, by default,
+mends setup with threshold-voltage swaps alone, which keep every route.
+`ECO_CELLS=1` lets it add and resize cells for hold, slew and setup and
+route their nets again; on the first full run's database that incremental
+route stopped on a pin without an access point (DRT-1231) and, restarted,
+still had 74,237 markers after its first pass, so it is off by default.
+
 ## Sign-off
 
 `make signoff` builds everything from a clean checkout to GDS, runs
@@ -156,6 +167,7 @@ cover what the command does not measure:
 
 Each is seen to fail on a spoiled input (`make own-checks-bad`,
 `tests/scan_shift/run_broken.sh`, `tests/reset_x/run_broken.sh`), and
-`make signoff` runs those too. It takes hours and runs outside CI. It has
-not yet been run from a clean checkout: the first full run was made stage by
-stage (runs/full-01.rst says how).
+`make signoff` runs those too. It takes hours and runs outside CI; it was
+run from a clean checkout for runs/full-02.rst. `make signoff RECORD=1`
+also writes the figures to `runs/signoff.csv`, which the `record` check
+compares later runs with; that file does not exist yet.
