@@ -1,9 +1,10 @@
 Full run 02: the frozen RTL from a clean checkout through make signoff
 =====================================================================
 
-``make signoff NUM_THREADS=10`` in a clean checkout (build folder empty at
-the start) of the frozen RTL of commit 1af2d07, with the flow changes that
-run 01 called for. It stopped four times on faults of the flow, each fixed,
+``make signoff`` in a clean checkout (build folder empty at the start) of
+the frozen RTL of commit 1af2d07, with the flow changes that run 01 called
+for; the first start used ``NUM_THREADS=8`` (synthesis, floorplan and power
+grid ran then), every later one ``NUM_THREADS=10``. It stopped four times on faults of the flow, each fixed,
 committed and followed by ``make signoff`` again in the same checkout, which
 reran only the stages whose inputs had changed:
 
@@ -41,8 +42,8 @@ What changed since run 01
 Stages
 ------
 
-Times are wall-clock on this machine with 10 threads; the runs of other
-work beside it took two to six cores.
+Times are wall-clock on this machine; the runs of other work beside it took
+two to six cores.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +78,12 @@ work beside it took two to six cores.
        after (TNS -639 ps), hold -118.2 ps on the global routes
      - 11 min
    * - detailed route
-     - 0 markers after 17 passes, 814,256 um, 1,066,753 vias, 14.9 GB peak
+     - 0 markers after 10 passes, 814,256 um, 1,066,753 vias, 14.9 GB peak
      - 41 min
    * - ECO, extracted
      - before: setup -102.6 ps at SS, hold -116.2 ps at FF, 220 slew
-       violations; 242 threshold-voltage swaps; after, extracted again: setup -99.9 ps, hold -116.2 ps, 221 slew violations; every net routed
+       violations; 242 threshold-voltage swaps; after, extracted again: setup
+       -99.9 ps, hold -116.2 ps, 221 slew violations; every net routed
      - 8 min
 
 What the routed clocks show
@@ -148,8 +150,18 @@ each in ``signoff/pending``:
        12.1, registers 7.5, logic 3.1, leakage 1.8)
      - 8.84%, 8.69% at 88.9 mW
    * - record
-     - no ``runs/signoff.csv`` (the run was made without ``RECORD=1``)
+     - no ``runs/signoff.csv`` (the run was made without ``RECORD=1``);
+       written by the second run below
      - the same
+
+The command was then run once more on the same layout with ``--record``
+(``signoff run signoff/ncm_engine.toml --out build/signoff/record -j 8
+--record``, at commit 370c436, whose pending list no longer has the ``rtl``
+row): it wrote the 16 main figures to ``runs/signoff.csv`` and read
+``SIGNOFF FAIL ... 24 passed; failed: record; open: ir, slack, clocks,
+electrical``, the one failure again the pending list's own (the ``record``
+row, removed with the file's commit). Every other check gave the figures of
+the first run.
 
 Passed, among others: ``rtl`` and ``equiv``, ``gatesim`` (22 runs on both
 netlists), ``bench`` (15), ``coverage`` (99.81% lines, 99.16% branches),
@@ -170,8 +182,13 @@ Own scripts (``make signoff``, after the command)::
          mac_clk insertion 279.1-397.6 ps skew 118.5 ps, port registers 109.7 ps (SS, extracted)
     SCAN PASS: 16 chains, 15291 of 15291 scan flops shifted, 105 clock gates enabled by scan_en
 
+    SCAN_BROKEN PASS: every broken copy was caught on its broken chain
+    RESET_X PASS (1247 core_clk and 443 mac_clk samples, 0 errors)
+    reset_x_broken: PASS, the broken copy was caught
+
 Each own check was seen to fail on its spoiled input in the same run
-(``make own-checks-bad``).
+(``make own-checks-bad``). ``make signoff`` exited with status 1, because
+the command's verdict was FAIL; every own script passed.
 
 Left unchecked: the DRC deck's other 367 windows, and the 38,300 markers of
 the rules it does not judge; the grid candidates of runs/ir-grid-study.rst

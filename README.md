@@ -146,7 +146,8 @@ mends setup with threshold-voltage swaps alone, which keep every route.
 `ECO_CELLS=1` lets it add and resize cells for hold, slew and setup and
 route their nets again; on the first full run's database that incremental
 route stopped on a pin without an access point (DRT-1231) and, restarted,
-still had 74,237 markers after its first pass, so it is off by default.
+still had 74,237 markers after its first pass, where it was stopped; so it
+is off by default.
 
 ## Sign-off
 
@@ -170,4 +171,5 @@ Each is seen to fail on a spoiled input (`make own-checks-bad`,
 `make signoff` runs those too. It takes hours and runs outside CI; it was
 run from a clean checkout for runs/full-02.rst. `make signoff RECORD=1`
 also writes the figures to `runs/signoff.csv`, which the `record` check
-compares later runs with; that file does not exist yet.
+compares later runs with; the file in the repository was written by
+`signoff run --record` on the layout of full run 02 (runs/full-02.rst).
