@@ -115,6 +115,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers \
   -sink_clustering_enable \
   -macro_clustering_max_diameter 30 -macro_clustering_size 4 \
   -repair_clock_nets -apply_ndr root_only
+source [file join [file dirname [info script]] balance_gates.tcl]
+draw_clock_buffers 10 6
+set_placement_padding -global -left 1 -right 1
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
@@ -122,7 +126,6 @@ report_clock_skew -hold
 
 # Balance the gated branches against the free-running registers, then the leaves of
 # every branch to the mean that 90% of the registers already reach
-source [file join [file dirname [info script]] balance_gates.tcl]
 set targets {}
 foreach port_name {core_clk mac_clk} {
   balance_clock $port_name BUFx2_ASAP7_75t_SL 10 6 0.75 40

@@ -178,6 +178,88 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: mesh taken off the macros, $cut straps split, $dropped_vias vias dropped"
 
+# Clean the M6 to M7 cuts where the two grids meet. Full run 03 failed the DRC deck on two
+# kinds, each over or between the parse banks:
+# - pdngen cut the mesh around the macros itself and left M6 slivers (38 nm) in the 0.2 um
+#   gaps between the banks of a pair, with a via on each (M6.W.5);
+# - where an M5 stripe of a macro grid overlaps an M7 strap by a few tens of nm, pdngen put
+#   a narrow M6 to M7 array inside the full array of the M6 strap's crossing, so that the
+#   two arrays' cuts stood closer than 45 nm (V6.S.1-2-3).
+# Mesh pieces shorter than 2 um are dropped wherever they are; an M6 to M7 via that lies
+# inside another of its net is dropped; and an M6 to M7 via that then meets no M6 shape (a
+# strap, or the top of an M5 to M6 via) is dropped.
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+proc box_overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+set slivers 0
+set inner_vias 0
+set orphan_vias 0
+foreach net_name {VDD VSS} {
+  set supports {}
+  set upper_vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        lassign [via_layers $box] bottom top
+        if {$bottom eq "M6"} {
+          lappend upper_vias [list $box $coords]
+        } elseif {$top eq "M6"} {
+          lappend supports $coords
+        }
+      } elseif {[$box getTechLayer] eq $m6} {
+        if {[$box yMax] - [$box yMin] == $mesh_height && [$box xMax] - [$box xMin] < $shortest} {
+          odb::dbSBox_destroy $box
+          incr slivers
+        } else {
+          lappend supports $coords
+        }
+      }
+    }
+  }
+  set kept_vias {}
+  foreach item $upper_vias {
+    lassign $item box coords
+    lassign $coords x0 y0 x1 y1
+    set inner 0
+    foreach other $upper_vias {
+      lassign $other other_box other_coords
+      lassign $other_coords ox0 oy0 ox1 oy1
+      if {$other_box ne $box && $x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1 &&
+          ($x1 - $x0) * ($y1 - $y0) < ($ox1 - $ox0) * ($oy1 - $oy0)} {
+        set inner 1
+        break
+      }
+    }
+    if {$inner} {
+      odb::dbSBox_destroy $box
+      incr inner_vias
+      continue
+    }
+    set supported 0
+    foreach support $supports {
+      if {[box_overlaps $coords $support]} {
+        set supported 1
+        break
+      }
+    }
+    if {!$supported} {
+      odb::dbSBox_destroy $box
+      incr orphan_vias
+    }
+  }
+}
+puts "pdn: dropped $slivers M6 mesh slivers, $inner_vias M6-M7 vias inside another and $orphan_vias on no M6 shape"
+
 # Make supply pins only at the M7 strap ends on the north and south edges
 set m7 [$tech findLayer M7]
 set pin_length [expr {[$core yMin] - [$die yMin]}]
