@@ -226,17 +226,40 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  set kept_vias {}
+  # Bucket the vias and the M6 shapes by 2 um columns, so that each via is compared with
+  # its neighbours only
+  set column [expr {round(2.0 * $dbu)}]
+  set via_columns [dict create]
+  foreach item $upper_vias {
+    lassign [lindex $item 1] x0
+    dict lappend via_columns [expr {$x0 / $column}] $item
+  }
+  set support_columns [dict create]
+  foreach support $supports {
+    lassign $support x0 y0 x1
+    for {set c [expr {$x0 / $column}]} {$c <= $x1 / $column} {incr c} {
+      dict lappend support_columns $c $support
+    }
+  }
   foreach item $upper_vias {
     lassign $item box coords
     lassign $coords x0 y0 x1 y1
     set inner 0
-    foreach other $upper_vias {
-      lassign $other other_box other_coords
-      lassign $other_coords ox0 oy0 ox1 oy1
-      if {$other_box ne $box && $x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1 &&
-          ($x1 - $x0) * ($y1 - $y0) < ($ox1 - $ox0) * ($oy1 - $oy0)} {
-        set inner 1
+    set c [expr {$x0 / $column}]
+    foreach nc [list [expr {$c - 1}] $c] {
+      if {![dict exists $via_columns $nc]} {
+        continue
+      }
+      foreach other [dict get $via_columns $nc] {
+        lassign $other other_box other_coords
+        lassign $other_coords ox0 oy0 ox1 oy1
+        if {$other_box ne $box && $x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1 &&
+            ($x1 - $x0) * ($y1 - $y0) < ($ox1 - $ox0) * ($oy1 - $oy0)} {
+          set inner 1
+          break
+        }
+      }
+      if {$inner} {
         break
       }
     }
@@ -246,10 +269,14 @@ foreach net_name {VDD VSS} {
       continue
     }
     set supported 0
-    foreach support $supports {
-      if {[box_overlaps $coords $support]} {
-        set supported 1
-        break
+    for {set sc $c} {$sc <= $x1 / $column && !$supported} {incr sc} {
+      if {[dict exists $support_columns $sc]} {
+        foreach support [dict get $support_columns $sc] {
+          if {[box_overlaps $coords $support]} {
+            set supported 1
+            break
+          }
+        }
       }
     }
     if {!$supported} {
