@@ -153,6 +153,7 @@ proc balance_clock {port_name delay_cell tolerance rounds quantile max_shift} {
   }
   set buffers 0
   set moved 0
+  set upsized 0
   for {set round 0} {$round < $rounds && [llength $open] > 0} {incr round} {
     foreach gate $open {
       set gap [expr {$target - [dict get $now $gate]}]
@@ -173,6 +174,11 @@ proc balance_clock {port_name delay_cell tolerance rounds quantile max_shift} {
           eval $insert
         }
         incr buffers
+      } elseif {[regexp {^ICGx([0-9]+)_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> size vt] && $size < 4} {
+        # Late, and the gate is small: one size up (x1 to x2 to x3 to x4). An ICGx1
+        # driving its branch's first buffer was the late end of the tree in a trial.
+        $gate swapMaster [[ord::get_db] findMaster ICGx[expr {$size + 1}]_ASAP7_75t_$vt]
+        incr upsized
       } else {
         # Late: bypass the buffer that drives the gate's clock pin alone, when its delay
         # is less than twice the gap. A buffer with other loads stays, since moving the
@@ -229,6 +235,7 @@ proc balance_clock {port_name delay_cell tolerance rounds quantile max_shift} {
     puts [format "balance: %s %s: %.1f -> %.1f ps (free-running %.1f)" $port_name [$gate getName] \
       [dict get $start $gate] $final $target]
   }
+  puts "balance: $port_name: $upsized clock gate sizes up for late gates"
   puts [format "balance: %s: %d delay cells, %d buffers bypassed; gate means from %+.1f..%+.1f to %+.1f..%+.1f ps of the free-running mean %.1f" \
     $port_name $buffers $moved \
     [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
@@ -584,4 +591,96 @@ proc draw_clock_buffers {reach rounds} {
   }
   puts [format "cts: drew %d clock buffers to their loads, %.0f um in all" $moved_total $distance_total]
   return $moved_total
+}
+
+# Size the tree builder's buffers down. It builds every branch point of its trees from its
+# characterization buffer (BUFx12) and every cluster leaf from BUFx8, one buffer for every
+# four to eight registers of a gated branch: in full run 03 these 2,278 buffers drew
+# 7.9 mW of the 31.4 mW that sign-off's power report gives the cells, and a third of the
+# power in the east strip, where the IR drop was worst. Each leaf buffer (one that drives
+# no buffer) takes the smallest of the given cells that keeps the slew at every pin it
+# drives within the limit (ps, slow corner, placement estimate). The buffers above keep
+# their size: sized down as well, the register tree's trunk gained 60 ps and its far
+# corner's leaves came out 57 ps late. Returns the number of buffers whose cell changed.
+proc size_clock_buffers {cells slew_limit rounds} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "size_clock_buffers: no cell $cell"
+    }
+    lappend masters $master
+  }
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [lsearch -exact $cells [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend buffers $inst
+    }
+  }
+  set before [dict create]
+  foreach inst $buffers {
+    dict set before $inst [[$inst getMaster] getName]
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    set kept 0
+    foreach inst $buffers {
+      set original [$inst getMaster]
+      set loads {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta_pin $iterm]
+        }
+      }
+      set chosen ""
+      foreach master $masters {
+        if {[$inst getMaster] ne $master} {
+          $inst swapMaster $master
+        }
+        set worst 0.0
+        foreach pin $loads {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $slew_limit} {
+          set chosen $master
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        if {[$inst getMaster] ne $original} {
+          $inst swapMaster $original
+        }
+        incr kept
+      } elseif {$chosen ne $original} {
+        incr changed
+      }
+    }
+    puts "cts: sizing round [expr {$round + 1}]: $changed clock buffers resized, $kept over $slew_limit ps with every cell"
+  }
+  set moves [dict create]
+  set resized 0
+  foreach inst $buffers {
+    set from [dict get $before $inst]
+    set to [[$inst getMaster] getName]
+    if {$from ne $to} {
+      dict incr moves "$from -> $to"
+      incr resized
+    }
+  }
+  dict for {move count} $moves {
+    puts "cts: sized $count clock buffers $move"
+  }
+  puts "cts: sized $resized of [llength $buffers] clock buffers to the smallest cell within $slew_limit ps of slew at their loads"
+  return $resized
 }

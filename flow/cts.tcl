@@ -109,17 +109,22 @@ puts "cts: [llength $memory_gates] memory clock gates taken off the clock for th
 
 # Build the trees: SLVT buffers, the clock gates clustered within 30 um so that each
 # leaf of the gates' tree stays close to its gates, the registers at the sizes that the
-# builder finds, and the root nets on the non-default rule
+# builder finds, and the root nets on the non-default rule. No dummy loads: in full run 03
+# the builder's 1,400 of them (up to BUFx12 and CKINVDCx14) drew 1.9 mW and stood among the
+# cells of the worst IR drop; the leaves are balanced with delay cells below instead.
+# Then draw far buffers to their loads, and size every buffer down to what its loads need.
 set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers \
   -sink_clustering_enable \
   -macro_clustering_max_diameter 30 -macro_clustering_size 4 \
-  -repair_clock_nets -apply_ndr root_only
+  -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load
 source [file join [file dirname [info script]] balance_gates.tcl]
 draw_clock_buffers 10 6
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+size_clock_buffers $buffers 35 2
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
