@@ -866,6 +866,15 @@ are therefore built early by about that hold time. Their outputs keep about
 196 ps of hold margin, and the flop-to-macro paths are short enough to spare
 the setup time.
 
+A tree buffer stands within 10 um of the box of the pins that it drives,
+wherever its branch point would fall on a macro, so that the long wire of a
+branch that spans a bank pair is the one above the split, into a few buffer
+pins, and not a leaf into registers. Leaf buffers are sized to what their
+registers need (35 ps of slew at the slow corner before routing), and the
+tree has no dummy loads: the leaves are balanced with delay cells instead.
+This keeps the tree's power, most of it in the east strip, out of the IR
+budget where it buys nothing.
+
 After routing at the slow corner the skew must be within 50 ps on each clock
 and within 45.5 ps (5% of the period) at the port registers, and the clock
 slew within 60 ps at the typical corner at every clock pin. A tree that meets

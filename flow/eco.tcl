@@ -10,6 +10,14 @@ source [file join [file dirname [info script]] read_corners.tcl]
 set block [ord::get_db_block]
 set output_dir [file dirname $::env(OUTPUT)]
 
+# ECO_CELLS: 0 for threshold-voltage swaps alone, 1 for new and resized cells with setup
+# repair by every move, hold for new and resized cells with setup left to the swaps
+set cells_mode $::env(ECO_CELLS)
+if {$cells_mode ni {0 1 hold}} {
+  error "eco: ECO_CELLS must be 0, 1 or hold, not '$cells_mode'"
+}
+set with_cells [expr {$cells_mode ne "0"}]
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -56,7 +64,7 @@ global_route -start_incremental
 # minutes that way. repair_design must come before any swap: with nets marked for the
 # router, it stops on their stale global routes (RSZ-0074). With ECO_CELLS=0 no cell is
 # added or resized, so that every route stands.
-if {$::env(ECO_CELLS)} {
+if {$with_cells} {
   repair_design
 }
 
@@ -73,8 +81,8 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-if {!$::env(ECO_CELLS) || ($hold >= 0 && $moved == 0)} {
-  if {$::env(ECO_CELLS)} {
+if {!$with_cells || ($hold >= 0 && $moved == 0)} {
+  if {$with_cells} {
     puts "eco: no new, resized or moved cells needed"
   } else {
     puts "eco: ECO_CELLS=0: threshold-voltage swaps alone; hold [format %.1f $hold] ps and any slew misses are left as they are"
@@ -100,9 +108,15 @@ if {!$::env(ECO_CELLS) || ($hold >= 0 && $moved == 0)} {
 # Hold: new cells. Since nets are routed again anyway, setup gets the full set of moves
 # here too; it can stop on the stale global route of a net that a swap marked (RSZ-0074),
 # which leaves the moves made so far, so the stop is reported and hold repair goes on.
-if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000 \
-  -skip_buffer_removal} message]} {
-  puts "eco: setup repair stopped: $message"
+# With ECO_CELLS=hold this setup repair is left out: on full run 02's database the cell
+# ECO with it took setup from -102.6 to -147.2 ps.
+if {$cells_mode eq "1"} {
+  if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000 \
+    -skip_buffer_removal} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+} else {
+  puts "eco: ECO_CELLS=hold: no setup repair by cell moves"
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10

@@ -177,8 +177,9 @@ HOLD_MARGIN  ?= 12
 REPAIR_ENV   := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SDC=$(PNR_SDC)
 # ECO_CELLS=1 lets the ECO stage add and resize cells and reroute their nets; by default it
 # makes threshold-voltage swaps alone. On full run 02's database the cell ECO routed clean
-# and took hold at FF from -116.2 to -34.8 ps, but its hold cells took setup at SS from
-# -102.6 to -147.2 ps.
+# and took hold at FF from -116.2 to -34.8 ps, but with it setup at SS went from -102.6 to
+# -147.2 ps. ECO_CELLS=hold adds and resizes cells for hold, slew and capacitance, and
+# leaves setup to the swaps, without the setup repair by cell moves.
 ECO_CELLS    ?= 0
 
 .PHONY: cts grt route eco final gds
