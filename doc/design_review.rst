@@ -203,7 +203,11 @@ the fix and the test or run that covers it.
        Logic power is reduced only where the power report shows waste, and
        no floorplan decision rests on a lower figure.
      - Each grid screen sets full run 02's measured 89.13 mW per instance and
-       records the power by group it used (runs/edge-floorplan-ir.rst)
+       records the power by group it used (runs/edge-floorplan-ir.rst). The
+       power report of full run 03 showed the tree's dummy loads and oversized
+       leaves as waste; full run 04's tree took the clock group from 9.88 to
+       5.68 mW and the total from 90.4 to 84.7 mW (runs/clock-tree-trials.rst,
+       runs/full-04.rst)
    * - G
      - The SRAM views are typical only and ask 50 ps of hold at every input,
        also at FF. A flop driving the pin gives 43 to 58 ps at FF, so about
@@ -213,8 +217,10 @@ the fix and the test or run that covers it.
        since their outputs keep about 196 ps of hold margin.
      - The hold report at FF on the macro inputs (``flow/report_macro_hold.tcl``)
        in runs/full-03.rst: worst -1.6 ps on 13 of 1,332 timed inputs, with
-       204 hold cells on those paths against 1,232 in full run 02; not fully
-       met
+       204 hold cells on those paths against 1,232 in full run 02; in
+       runs/full-04.rst: worst -26.0 ps on 36 inputs, most into the OUT
+       pointer table, whose clock hangs on the tree 74 um from its pin, with
+       82 hold cells; not met
    * - H
      - Sign-off ties all supply pins of a macro to one node, so an upright
        bank against an edge counts as drawing its current at that edge. Spread
@@ -227,6 +233,8 @@ the fix and the test or run that covers it.
        and a spread figure over 3% is stated as a weakness in the README and
        the integration notes.
      - The spread estimate of every screen (runs/edge-floorplan-ir.rst: 6.34%
-       with the old grid, 4.16% with the grid taken into the flow). The
-       spread estimate of full run 03's final layout was not finished when
-       it was recorded
+       with the old grid, 4.16% with the grid taken into the flow), and of
+       full run 04's final layout (runs/full-04.rst): 4.66% / 4.52% against
+       sign-off's 2.94% / 2.69%, stated as a weakness in the README and the
+       integration notes. The spread estimate of full run 03's final layout
+       was not finished

@@ -7,13 +7,11 @@ edge. Its behaviour at the ports is specified in the *NCM engine interface*,
 and its design in the *NCM engine specification*. These notes give what you
 need to place the block in the chip, connect it and time it.
 
-The floorplan inside the block is being revised so that every macro stands
-against the north or south edge (the *NCM engine specification*, Floorplan).
-The notes therefore give pin and strap positions by edge and half of an
-edge, which the revision keeps. Exact coordinates are in the LEF abstract.
-Figures marked *from the next full run* are to be filled in from the first
-full run on the revised floorplan, and the views are to be built from that
-run.
+Every macro stands against the north or south edge (the *NCM engine
+specification*, Floorplan). The notes give pin and strap positions by edge
+and half of an edge; exact coordinates are in the LEF abstract. Figures
+marked *full run 04* come from that run (runs/full-04.rst) and from
+``make handoff`` on its final database.
 
 Pins
 ----
@@ -172,26 +170,32 @@ hand-off constraints and 5% OCV.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (from the next full run)
+   * - Figure (full run 04, ps)
      - SS
      - TT
      - FF
    * - mean register clock arrival, ``core_clk`` / ``mac_clk``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 415.9 / 275.0
+     - 323.1 / 218.5
+     - 272.0 / 187.3
    * - least room left outside, USB inputs / outputs (410 ps needed)
-     - to be filled
-     - to be filled
-     - to be filled
-   * - least room left outside, MAC inputs / outputs (1.02 ns needed)
-     - to be filled
-     - to be filled
-     - to be filled
-   * - least hold margin at the ports
-     - to be filled
-     - to be filled
-     - to be filled
+     - 446.9 / 565.1
+     - 588.6 / 646.5
+     - 656.9 / 690.9
+   * - least room left outside, MAC inputs / outputs (1,020 ps needed)
+     - 1,895.2 / 2,300.8
+     - 2,067.8 / 2,359.7
+     - 2,163.5 / 2,389.1
+   * - least hold margin at the ports (USB inputs)
+     - 37.7
+     - 20.0
+     - 7.8
+
+The room and the hold margins above are the flat timer's (hand-off
+constraints, extracted parasitics, 5% OCV); the timing models give more room
+everywhere (516.7 ps for the USB inputs at SS) and more hold margin (42.7 ps
+at FF), since they carry no derates. A top that times the block by its
+models must therefore keep its own OCV margin on these ports.
 
 Scan
 ----
@@ -206,15 +210,15 @@ functional operation both must be 0.
    * - Chains
      - Ports
      - Clock
-     - Length (from the next full run)
+     - Length (full run 04)
    * - 0 to 13
      - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
-     - to be filled
+     - 1,005 (chains 0, 4 and 9) or 1,006 flops
    * - 14 and 15
      - ``scan_in[15:14]``, ``scan_out[15:14]``
      - ``mac_clk``
-     - to be filled
+     - 605 flops each
 
 No chain mixes the clocks, so the two groups shift without lockup latches.
 The scan flops (SDFH) have only an inverted output, so a chain inverts its
@@ -243,14 +247,26 @@ to it, so the chip's own budget must leave those 3% to the block.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (from the next full run)
+   * - Figure (full run 04)
      - Value
    * - power on the sustained workload
-     - to be filled
-   * - static IR drop, VDD / VSS
-     - to be filled
+     - 84.7 mW (66.4 mW of it the macros)
+   * - static IR drop, VDD / VSS (sign-off, each macro tied to one node)
+     - 2.94% / 2.69%
+   * - the same with each macro's current spread over its M4 stripes
+       (own estimate)
+     - 4.66% / 4.52%
    * - strap ends on each edge, VDD / VSS
-     - to be filled
+     - 47 / 47 (94 of each net on the two edges)
+
+Sign-off ties all supply pins of a macro to one node, so an upright bank
+against an edge counts as drawing all its current at that edge. Spread over
+the bank's height, the drop reaches 4.66% at the inner end of the first
+parse bank, 80 um from the south edge. That is a weakness of this layout:
+the block then uses more than its 3%, and the top should allow for the
+larger figure until a full-chip analysis with the macros' real supply
+pattern shows otherwise. The SRAM power is the configuration's stated
+figure, so both numbers are estimates.
 
 Metal stack
 -----------
@@ -287,7 +303,7 @@ strap ends.
    * - Core area
      - 41,016.2 um2
    * - Utilization at the floorplan
-     - 56.32% (full run 02)
+     - 56.32% (full runs 02 to 04)
 
 RTL freeze
 ----------
@@ -304,8 +320,9 @@ Hand-off views
 (``build/flow/final.odb`` with its GDS and netlist) and writes them to
 ``build/handoff/``, which is never committed. Run ``make final`` first: the
 hand-off has no rule on the layout, so asking for it never starts the flow.
-The views are to be built from the next full run, whose name is to be filled
-in here.
+Release 1.0's views were built from full run 04's final database
+(runs/full-04.rst). ``make handoff`` listed every view below, and its GDS,
+scan chain, LEF, SDC and port budget checks passed.
 
 .. list-table::
    :header-rows: 1

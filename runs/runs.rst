@@ -178,3 +178,34 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router), 30 markers in 2 rules (deck, 92 of 459 windows)
      - 13,306
      - `full-03 <full-03.rst>`_
+   * - tree trials T1 to T4
+     - clock tree on full-03's placement: buffers drawn to their loads,
+       without dummy loads, buffers sized down (runs/clock-tree-trials.rst)
+     - +15.16 (T4, after the tree's repair, estimate)
+     -
+     - +11.72 (T4, FF, estimate)
+     -
+     -
+     -
+     - `clock-tree-trials <clock-tree-trials.rst>`_
+   * - tree trial T5
+     - T1's tree with ``repair_design -max_wire_length 60`` after the tree
+       and at global routing; stopped during the repair at global routing
+     - -538.10 (global route, before repair)
+     - -52,960
+     - -197.92 (FF, global route)
+     -
+     -
+     -
+     - `clock-tree-trials <clock-tree-trials.rst>`_ (Long-wire repair)
+   * - full-04
+     - ``make signoff RECORD=1`` from an empty build folder, grid's stray
+       cuts removed, clock leaves drawn and sized, no dummy loads (commit
+       45edbc7's scripts; ECO with threshold-voltage swaps)
+     - -145.3 (SS, extracted)
+     - -8,141
+     - -45.3 (SS), -61.5 (FF)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,627
+     - `full-04 <full-04.rst>`_

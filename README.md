@@ -8,76 +8,87 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-03.png" alt="Routed layout of full run 03" width="480">
+<img src="runs/images/full-04.png" alt="Routed layout of full run 04" width="480">
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (doc/integration.rst,
-RTL freeze) and the outline is fixed with it. The figures below come from
-full run 03 (runs/full-03.rst): `make signoff` from a clean checkout, with
-the scripts of commit 914e18d. Its misses are listed in `signoff/pending`
-with their figures and causes.
+The block is **not signed off**. Release 1.0 (below) is the hand-off of its
+best routed database with the misses listed here. The RTL is frozen
+(doc/integration.rst, RTL freeze) and the outline is fixed with it. The
+figures below come from full run 04 (runs/full-04.rst): `make signoff
+RECORD=1` from an empty build folder with the scripts of commit 45edbc7. Its
+misses are listed in `signoff/pending` with their figures and causes.
+
+Closed since full run 03: static IR drop (2.94% / 2.69%), DRC, port-register
+skew, pulse width and the record. Open: setup, hold, clock slew and pin slew.
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
 FIFOs in the two east corners, with the MAC-side logic between them. The
 grid has wide M5 stripes over the macros and an M6 mesh over the logic
-(runs/edge-floorplan-ir.rst). Each clock gate stands at its registers, the
-memories are clocked early by about their hold time, and the scan chains
-keep each gate's registers together.
+(runs/edge-floorplan-ir.rst). Each clock gate stands at its registers, tree
+buffers stand at the pins they drive, leaf buffers are sized to their loads,
+the memories are clocked early by about their hold time, and the scan chains
+keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | -205.6 ps on 128 endpoints | runs/full-03.rst |
-| Hold at SS, TT and FF | 0 ps | -101.8 ps at SS, -109.7 ps at TT, -115.1 ps at FF (106 endpoints) | runs/full-03.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | +3.4 ps after the tree's repair (estimate) | runs/full-03.rst |
-| Static IR drop per rail (sign-off) | at most 3% | 3.46% VDD, 3.27% VSS at 90.4 mW | runs/full-03.rst |
-| IR drop with the macros' current spread (own estimate) | reported | 3.62% with macros tied (ngspice); spread figure in runs/edge-floorplan-ir.rst for the placed grid (4.16%) | runs/full-03.rst |
-| Clock slew at TT, port-register skew at SS | 60 ps, 45.5 ps | 499 ps (353 pins over), 58.5 ps (2 of 479 registers over) | runs/full-03.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | 142.7 ps on `core_clk`, 94.5 ps on `mac_clk` (25.1 and 38.1 ps on the placement estimate) | runs/full-03.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | -1.6 ps, 13 of 1,332 timed inputs; 204 hold cells on those paths (full-02: 1,232) | runs/full-03.rst |
-| Pin slew at SS | 320 ps | 175 pins over, worst 502 ps | runs/full-03.rst |
-| Router violations, DRC, LVS | 0 | 0, 30 markers in 2 rules (92 of 459 windows), clean | runs/full-03.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-03.rst |
-| GDS above M7 | none | none (own check) | runs/full-03.rst |
-| SLVT share | at most 28% of cells | 14.3% of 95,884 routed cells | runs/full-03.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-03.rst |
-| Starting utilization | 56% | 56.32% at the floorplan, 64.84% final | runs/full-03.rst |
+| Setup at SS, routed and extracted | 0 ps | -145.3 ps on 128 endpoints | runs/full-04.rst |
+| Hold at SS, TT and FF | 0 ps | -45.3 ps at SS (3 endpoints), -56.5 ps at TT (25), -61.5 ps at FF (60) | runs/full-04.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | +15.2 ps after the tree's repair (estimate) | runs/full-04.rst |
+| Static IR drop per rail (sign-off) | at most 3% | 2.94% VDD, 2.69% VSS at 84.7 mW | runs/full-04.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.66% VDD, 4.52% VSS (3.07% / 2.84% with the macros tied, ngspice) | runs/full-04.rst |
+| Clock slew at TT | 60 ps | 156.3 ps, 36 of 15,291 pins over | runs/full-04.rst |
+| Port-register skew at SS | 45.5 ps | 34.1 ps on `core_clk`, 11.8 ps on `mac_clk` | runs/full-04.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | 106.2 ps on `core_clk`, 70.7 ps on `mac_clk` (46.5 and 36.4 ps on the placement estimate) | runs/full-04.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | -26.0 ps, 36 of 1,332 timed inputs; 82 hold cells on those paths | runs/full-04.rst |
+| Pin slew at SS | 320 ps | 88 pins over, worst 458 ps | runs/full-04.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-04.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-04.rst |
+| GDS above M7 | none | none (own check) | runs/full-04.rst |
+| SLVT share | at most 28% of cells | 10.0% of 91,253 routed cells | runs/full-04.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-04.rst |
+| Starting utilization | 56% | 56.32% at the floorplan, 63.18% final | runs/full-04.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-03.rst |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-03.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-04.rst |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-04.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/full-02.rst, `make ci` |
 
-The coverage and mutant figures are those of full run 02 and of `make ci`.
+The coverage and mutant figures are those of full run 02 and of `make ci`;
+sign-off's `coverage` and `mutants` checks passed again in full run 04.
 
 Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- Static IR drop: sign-off reads 3.46% on VDD after four attempts, at clock
-  cells of the MAC-side logic at mid-height in the east strip, 80 um from
-  either feed. The chip top inherits more than that: spread over their
-  height, the upright banks draw part of their current far from the edge,
-  and the estimate with each macro's current spread over its M4 stripes read
-  4.16% on the placed grid (runs/edge-floorplan-ir.rst).
-- Two clock leaves of the OUT reader's `g_stream[1]` slot gates detoured in
-  routing by the first parse-bank pair and reach 500 ps of slew. They carry
-  almost every hold, pulse-width, clock-slew and port-skew miss of full run
-  03, which the placement estimate did not show.
-- Setup on the OUT reader's `read_slot` select into `out_data` is 205.6 ps
-  short after routing. The select spans the region that the parse banks
-  split, and the repair after the tree met it only on the estimate.
-- The grid's M6 mesh left via arrays over the first parse-bank pair when it
-  was taken off the macros, and the DRC deck reads 30 markers there in the
-  92 windows that it runs (runs/full-03.rst, DRC).
-- The ECO stage makes threshold-voltage swaps alone by default. Its cell
-  path (`ECO_CELLS=1`) now routes clean: on full run 02's database it took
-  hold at FF from -116.2 to -34.8 ps but setup from -102.6 to -147.2 ps.
-- The timing models that `make handoff` writes carry no derates, and
-  `make handoff` has been run only on full run 02's database.
+- Setup on the OUT reader's `read_slot` select into `out_data` is 145.3 ps
+  short after routing. The select is decoded east of the parse banks, drives
+  the data muxes west of them, and the muxed data crosses the bank row again;
+  about 90 um of each crossing lies over the macros, where no buffer can
+  stand. A long-wire repair before routing made the global routes worse
+  (runs/clock-tree-trials.rst, T5).
+- Hold and clock slew: the `g_stream[1]` slot gates' registers lie on both
+  sides of the second parse-bank pair. The tree buffers now stand at their
+  registers, but the branch net that feeds the east half was routed 215 um
+  around the bank pair for 45 um of distance, and that half's clock comes
+  100 ps late at FF: it carries the worst hold miss and all 36 clock-slew
+  misses. The OUT pointer table's clock hangs 74 um from its pin, and its
+  inputs miss hold by up to 26 ps at FF.
+- The own clock check reports the flop spread (106.2 ps on `core_clk`, 70.7
+  ps on `mac_clk`) but has no bar on the 50 ps target, so it passes with the
+  target missed.
+- Static IR drop: sign-off reads 2.94% on VDD, within 3%. With each upright
+  bank's current spread over its M4 stripes instead of tied to one node, the
+  drop reads 4.66% at the inner end of the first parse bank, 80 um from the
+  edge (runs/full-04.rst); the chip top inherits more than sign-off's figure.
+- The ECO stage makes threshold-voltage swaps alone by default.
+  `ECO_CELLS=hold` adds cells for hold and slew; `ECO_CELLS=1` also repairs
+  setup by cell moves, which on full run 02's database took setup from
+  -102.6 to -147.2 ps.
+- The timing models that `make handoff` writes carry no derates.
 - No bench reached the OUT walker's last row (0x1FF) until
   `tests/unit/run_out_walker.sh`. It checks every row that the walker reads
   against the rows of its reference walk, and it catches each of eight mutant
@@ -158,11 +169,10 @@ changes. Set `NUM_THREADS` to pin the thread count (8 by default).
 The ECO stage times the routed database with parasitics extracted in a
 session of its own (`flow/eco_time.tcl`, before and after) and, by default,
 mends setup with threshold-voltage swaps alone, which keep every route.
-`ECO_CELLS=1` lets it add and resize cells for hold, slew and setup and
-route their nets again; on the first full run's database that incremental
-route stopped on a pin without an access point (DRT-1231) and, restarted,
-still had 74,237 markers after its first pass, where it was stopped; so it
-is off by default.
+`ECO_CELLS=hold` also adds and resizes cells for hold, slew and capacitance
+and routes their nets again; `ECO_CELLS=1` repairs setup by every move as
+well. Before each incremental route the stage removes the wires of nets that
+meet a pin on a gcell edge, which stopped earlier cell ECOs (DRT-1231).
 
 ## Sign-off
 
@@ -183,8 +193,45 @@ cover what the command does not measure:
 
 Each is seen to fail on a spoiled input (`make own-checks-bad`,
 `tests/scan_shift/run_broken.sh`, `tests/reset_x/run_broken.sh`), and
-`make signoff` runs those too. It takes hours and runs outside CI; it was
-run from a clean checkout for runs/full-02.rst. `make signoff RECORD=1`
-also writes the figures to `runs/signoff.csv`, which the `record` check
-compares later runs with; the file in the repository was written by
-`signoff run --record` on the layout of full run 02 (runs/full-02.rst).
+`make signoff` runs those too. It takes about three hours at 8 threads and
+runs outside CI. `make signoff RECORD=1` also writes the figures to
+`runs/signoff.csv`, which the `record` check compares later runs with; the
+file in the repository holds the figures of the run named in the release
+section below.
+
+## Hand-off
+
+`make handoff` builds the views from `build/flow/final.odb` and its GDS and
+netlist into `build/handoff/` (never committed), lists them with their
+sizes, and fails when a view is missing or empty or a check fails: the GDS
+(no shape above M7), the LEF abstract (read back in a small test top, pins
+and strap ends where doc/integration.rst puts them), Liberty models at SS,
+TT and FF (each corner in a session of its own, from constraints without
+driving cells), SPEF for each corner, standalone SDC for each mode, the scan
+netlist and chain list, and the stack script. Each check is seen to fail on
+a spoiled copy. doc/integration.rst gives the pins, clocks, resets, port
+budgets, scan and supply, and which run made each figure.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Version | 1.0, **not signed off** |
+| Database | full run 04 (runs/full-04.rst), scripts of commit 45edbc7 |
+| Sign-off | `SIGNOFF FAIL`: slack, clocks and electrical open; ir, drc and record failed only on pending rows that nothing failed under, since removed |
+| Hand-off views | `make handoff` on full run 04's final database: every view written and every check passed (runs/full-04.rst) |
+
+Release 1.0 is handed over with these misses, from `signoff/pending`:
+
+- setup -145.3 ps at SS on 128 endpoints (the OUT reader's `read_slot`
+  select into `out_data`, across the parse-bank row);
+- hold -61.5 ps at FF on 60 endpoints, -56.5 ps at TT, -45.3 ps at SS (the
+  `g_stream[1]` slot-4 branch routed around the second bank pair, the OUT
+  pointer table's inputs, one scan input);
+- clock slew 156.3 ps at TT on 36 of 15,291 clock pins (the same branch);
+- 88 pins over the 320 ps slew limit at SS (worst 458 ps).
+
+The known weaknesses above apply to the release, the spread IR estimate of
+4.66% among them. Between commit 45edbc7 and the release commit only records,
+docs, the pending list and `flow/eco.tcl` changed; the last gained the
+`ECO_CELLS=hold` mode and runs as before by default.
