@@ -128,8 +128,13 @@ The own clock check reads, extracted at SS::
    flops 106.2 ps, port registers 104.9 ps; mac_clk insertion 243.4-379.1 ps
    skew 135.7 ps, flops 70.7 ps, port registers 109.3 ps (SS, extracted)
 
-The check reports the spread and fails only where it cannot measure it
-(see below); the 50 ps target on each clock is missed.
+The check, as it was in this run, reported the spread and failed only where
+it could not measure it; the 50 ps target on each clock is missed. The check
+now fails on a spread over 50 ps; run on this run's final database it
+reads::
+
+   own: clock_tree FAIL core_clk flop spread 106.2 ps is over the 50 ps
+   target; mac_clk flop spread 70.7 ps is over the 50 ps target (...)
 
 Power by group
 --------------
@@ -262,7 +267,5 @@ What was not run or not checked
 -------------------------------
 
 - The DRC deck ran on 92 of 459 windows, as in every run.
-- The own clock check still has no bar on the 50 ps target: it reports the
-  spread of each clock and fails only where it cannot measure it.
 - The views of ``make handoff`` were built from this run's final database
   (see the hand-off section of the README and doc/integration.rst).

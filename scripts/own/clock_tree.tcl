@@ -1,8 +1,11 @@
 # Clock tree check
 
-# There is no target for skew or insertion delay, so the check reports both for every clock
-# at the slow corner in the functional mode and fails only where it cannot measure them.
+# The check reports insertion delay and skew for every clock at the slow corner in the
+# functional mode, extracted. It fails where it cannot measure them, and where the spread
+# of a clock's flops (memories left out, since they are clocked early on purpose) is over
+# the specification's 50 ps target for the skew on each clock (Clocking section).
 set faults {}
+set flop_spread_target 50.0
 proc fault {message} {
   puts "clock_tree: fault: $message"
   lappend ::faults $message
@@ -377,6 +380,9 @@ foreach clock $clocks {
     set flop_spread [expr {$flop_high - $flop_low}]
     puts [format "clock_tree: %s %d flops, late arrival %.1f to %.1f ps, spread %.1f ps (target 50)" \
       $name $flops $flop_low $flop_high $flop_spread]
+    if {$flop_spread > $::flop_spread_target} {
+      fault [format "%s flop spread %.1f ps is over the %.0f ps target" $name $flop_spread $::flop_spread_target]
+    }
     foreach {memory arrival} $memories {
       puts [format "clock_tree: %s memory %s %+.1f ps from the flop mean" $name $memory [expr {$arrival - $flop_mean}]]
     }

@@ -77,9 +77,12 @@ Known weaknesses:
   100 ps late at FF: it carries the worst hold miss and all 36 clock-slew
   misses. The OUT pointer table's clock hangs 74 um from its pin, and its
   inputs miss hold by up to 26 ps at FF.
-- The own clock check reports the flop spread (106.2 ps on `core_clk`, 70.7
-  ps on `mac_clk`) but has no bar on the 50 ps target, so it passes with the
-  target missed.
+- The flop spread misses the 50 ps target on both clocks (106.2 ps on
+  `core_clk`, 70.7 ps on `mac_clk`, extracted at SS). The own clock check
+  had no bar on it when full run 04 ran and passed; it now fails on a spread
+  over 50 ps, and on full run 04's final database it reads
+  `own: clock_tree FAIL core_clk flop spread 106.2 ps is over the 50 ps
+  target; mac_clk flop spread 70.7 ps is over the 50 ps target`.
 - Static IR drop: sign-off reads 2.94% on VDD, within 3%. With each upright
   bank's current spread over its M4 stripes instead of tied to one node, the
   drop reads 4.66% at the inner end of the first parse bank, 80 um from the
@@ -187,7 +190,7 @@ cover what the command does not measure:
 | `make own-checks`: SLVT share | at most 28% of cells |
 | `make own-checks`: strap share | at most 25% of the tracks on M6 and on M7 |
 | `make own-checks`: GDS layers | no shape above M7 or on a layer outside the seven-metal map |
-| `make own-checks`: clock tree | insertion delay and skew overall and at the port registers, reported |
+| `make own-checks`: clock tree | flop spread at most 50 ps on each clock; insertion delay and skew overall and at the port registers reported |
 | `tests/scan_shift/run.sh` | a pattern shifted through each of the 16 chains comes out unchanged |
 | `tests/reset_x/run.sh` | no control output is unknown after reset (four-state, Icarus) |
 
