@@ -220,7 +220,9 @@ the fix and the test or run that covers it.
        204 hold cells on those paths against 1,232 in full run 02; in
        runs/full-04.rst: worst -26.0 ps on 36 inputs, most into the OUT
        pointer table, whose clock hangs on the tree 74 um from its pin, with
-       82 hold cells; not met
+       82 hold cells; in runs/full-04-eco.rst, after the hold ECO on that
+       database: worst +10.5 ps, none below 0, 216 hold cells on the paths
+       into 210 inputs; met at FF in the functional mode
    * - H
      - Sign-off ties all supply pins of a macro to one node, so an upright
        bank against an edge counts as drawing its current at that edge. Spread

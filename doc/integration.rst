@@ -10,8 +10,8 @@ need to place the block in the chip, connect it and time it.
 Every macro stands against the north or south edge (the *NCM engine
 specification*, Floorplan). The notes give pin and strap positions by edge
 and half of an edge; exact coordinates are in the LEF abstract. Figures
-marked *full run 04* come from that run (runs/full-04.rst) and from
-``make handoff`` on its final database.
+marked *release 1.0* come from full run 04 with the hold ECO
+(runs/full-04-eco.rst) and from ``make handoff`` on its final database.
 
 Pins
 ----
@@ -170,31 +170,31 @@ hand-off constraints and 5% OCV.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (full run 04, ps)
+   * - Figure (release 1.0, ps)
      - SS
      - TT
      - FF
    * - mean register clock arrival, ``core_clk`` / ``mac_clk``
-     - 415.9 / 275.0
-     - 323.1 / 218.5
-     - 272.0 / 187.3
+     - 416.1 / 275.5
+     - 323.3 / 218.8
+     - 272.2 / 187.6
    * - least room left outside, USB inputs / outputs (410 ps needed)
-     - 446.9 / 565.1
-     - 588.6 / 646.5
-     - 656.9 / 690.9
+     - 446.8 / 566.5
+     - 588.4 / 647.4
+     - 656.7 / 691.7
    * - least room left outside, MAC inputs / outputs (1,020 ps needed)
-     - 1,895.2 / 2,300.8
-     - 2,067.8 / 2,359.7
-     - 2,163.5 / 2,389.1
+     - 1,896.8 / 2,300.9
+     - 2,069.0 / 2,359.5
+     - 2,164.4 / 2,388.9
    * - least hold margin at the ports (USB inputs)
-     - 37.7
-     - 20.0
-     - 7.8
+     - 47.5
+     - 28.2
+     - 14.3
 
 The room and the hold margins above are the flat timer's (hand-off
 constraints, extracted parasitics, 5% OCV); the timing models give more room
-everywhere (516.7 ps for the USB inputs at SS) and more hold margin (42.7 ps
-at FF), since they carry no derates. A top that times the block by its
+everywhere (516.6 ps for the USB inputs at SS) and more hold margin (40.9 ps
+at FF at the least), since they carry no derates. A top that times the block by its
 models must therefore keep its own OCV margin on these ports.
 
 Scan
@@ -210,7 +210,7 @@ functional operation both must be 0.
    * - Chains
      - Ports
      - Clock
-     - Length (full run 04)
+     - Length (release 1.0)
    * - 0 to 13
      - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
@@ -247,14 +247,14 @@ to it, so the chip's own budget must leave those 3% to the block.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (full run 04)
+   * - Figure (release 1.0)
      - Value
    * - power on the sustained workload
      - 84.7 mW (66.4 mW of it the macros)
    * - static IR drop, VDD / VSS (sign-off, each macro tied to one node)
-     - 2.94% / 2.69%
+     - 2.77% / 2.53%
    * - the same with each macro's current spread over its M4 stripes
-       (own estimate)
+       (own estimate, full run 04 before the hold ECO)
      - 4.66% / 4.52%
    * - strap ends on each edge, VDD / VSS
      - 47 / 47 (94 of each net on the two edges)
@@ -320,9 +320,9 @@ Hand-off views
 (``build/flow/final.odb`` with its GDS and netlist) and writes them to
 ``build/handoff/``, which is never committed. Run ``make final`` first: the
 hand-off has no rule on the layout, so asking for it never starts the flow.
-Release 1.0's views were built from full run 04's final database
-(runs/full-04.rst). ``make handoff`` listed every view below, and its GDS,
-scan chain, LEF, SDC and port budget checks passed.
+Release 1.0's views were built from the final database of full run 04 with
+the hold ECO (runs/full-04-eco.rst). ``make handoff`` listed every view
+below, and its GDS, scan chain, LEF, SDC and port budget checks passed.
 
 .. list-table::
    :header-rows: 1

@@ -175,12 +175,14 @@ FINAL_DEF  := $(PNR_DIR)/final.def
 SETUP_MARGIN ?= 15
 HOLD_MARGIN  ?= 12
 REPAIR_ENV   := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SDC=$(PNR_SDC)
-# ECO_CELLS=1 lets the ECO stage add and resize cells and reroute their nets; by default it
-# makes threshold-voltage swaps alone. On full run 02's database the cell ECO routed clean
-# and took hold at FF from -116.2 to -34.8 ps, but with it setup at SS went from -102.6 to
-# -147.2 ps. ECO_CELLS=hold adds and resizes cells for hold, slew and capacitance, and
-# leaves setup to the swaps, without the setup repair by cell moves.
-ECO_CELLS    ?= 0
+# The ECO stage's cells. ECO_CELLS=hold (the default) adds and resizes cells for hold, slew
+# and capacitance, routes their nets again, and leaves setup to threshold-voltage swaps: on
+# full run 04's database it took hold at FF from -61.5 to +10.2 ps and setup at SS from
+# -169.5 to -143.4 ps, with 848 hold cells, and routed clean (runs/full-04-eco.rst).
+# ECO_CELLS=0 makes the swaps alone. ECO_CELLS=1 also repairs setup by every cell move;
+# on full run 02's database that took hold at FF from -116.2 to -34.8 ps, but setup at SS
+# from -102.6 to -147.2 ps.
+ECO_CELLS    ?= hold
 
 .PHONY: cts grt route eco final gds
 

@@ -229,10 +229,12 @@ below 0, 82 hold cells on the paths into 82 of them (full run 03: -1.6 ps,
 13 below 0, 204 cells). The pointer table's clock hangs on the tree 74 um
 from its pin.
 
-Hand-off views (release 1.0)
-----------------------------
+Hand-off views
+--------------
 
-``make handoff`` on this run's final database (a copy of ``final.odb``,
+Release 1.0 was handed off from this run's routed database after the hold
+ECO (runs/full-04-eco.rst). Before that, ``make handoff`` on this run's final
+database (a copy of ``final.odb``,
 ``final.gds`` and ``final.v`` with the run's platform, in a clone of commit
 5932c56; 4 threads) wrote::
 
@@ -267,5 +269,3 @@ What was not run or not checked
 -------------------------------
 
 - The DRC deck ran on 92 of 459 windows, as in every run.
-- The views of ``make handoff`` were built from this run's final database
-  (see the hand-off section of the README and doc/integration.rst).

@@ -209,3 +209,14 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck, 92 of 459 windows)
      - 12,627
      - `full-04 <full-04.rst>`_
+   * - full-04-eco
+     - ``make signoff ECO_CELLS=hold RECORD=1`` on full-04's routed
+       database (commit 5932c56): threshold-voltage swaps and 848 hold cells,
+       rerouted clean; release 1.0
+     - -143.4 (SS, extracted)
+     - -7,760
+     - +30.6 (SS), +10.2 (FF)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,716
+     - `full-04-eco <full-04-eco.rst>`_

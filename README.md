@@ -8,19 +8,24 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-04.png" alt="Routed layout of full run 04" width="480">
+<img src="runs/images/full-04-eco.png" alt="Routed layout of release 1.0 (full run 04 with the hold ECO)" width="480">
 
 ## Status
 
-The block is **not signed off**. Release 1.0 (below) is the hand-off of its
-best routed database with the misses listed here. The RTL is frozen
-(doc/integration.rst, RTL freeze) and the outline is fixed with it. The
-figures below come from full run 04 (runs/full-04.rst): `make signoff
-RECORD=1` from an empty build folder with the scripts of commit 45edbc7. Its
-misses are listed in `signoff/pending` with their figures and causes.
+The block is **not signed off**: sign-off reads `SIGNOFF OPEN` with setup,
+clock slew and pin slew open. Release 1.0 (below) is the hand-off of its best
+routed database with these misses. The RTL is frozen (doc/integration.rst,
+RTL freeze) and the outline is fixed with it. The figures below come from
+full run 04 with the hold ECO (runs/full-04-eco.rst): full run 04
+(runs/full-04.rst, `make signoff RECORD=1` from an empty build folder with
+the scripts of commit 45edbc7), then `make signoff ECO_CELLS=hold RECORD=1`
+on its routed database at commit 5932c56. The misses are listed in
+`signoff/pending` with their figures and causes.
 
-Closed since full run 03: static IR drop (2.94% / 2.69%), DRC, port-register
-skew, pulse width and the record. Open: setup, hold, clock slew and pin slew.
+Closed since full run 03: static IR drop, DRC, hold at every corner, hold at
+the SRAM inputs, port-register skew, pulse width and the record. Open: setup
+at SS, clock slew at TT on 36 pins, pin slew, and the flop spread (own
+check).
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
@@ -33,22 +38,22 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | -145.3 ps on 128 endpoints | runs/full-04.rst |
-| Hold at SS, TT and FF | 0 ps | -45.3 ps at SS (3 endpoints), -56.5 ps at TT (25), -61.5 ps at FF (60) | runs/full-04.rst |
+| Setup at SS, routed and extracted | 0 ps | -143.4 ps on 131 endpoints (met at TT and FF) | runs/full-04-eco.rst |
+| Hold at SS, TT and FF | 0 ps | +30.6 ps at SS, +17.7 ps at TT, +10.2 ps at FF, both modes | runs/full-04-eco.rst |
 | Setup at SS, before routing | within 45 ps of 909 ps | +15.2 ps after the tree's repair (estimate) | runs/full-04.rst |
-| Static IR drop per rail (sign-off) | at most 3% | 2.94% VDD, 2.69% VSS at 84.7 mW | runs/full-04.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.66% VDD, 4.52% VSS (3.07% / 2.84% with the macros tied, ngspice) | runs/full-04.rst |
-| Clock slew at TT | 60 ps | 156.3 ps, 36 of 15,291 pins over | runs/full-04.rst |
-| Port-register skew at SS | 45.5 ps | 34.1 ps on `core_clk`, 11.8 ps on `mac_clk` | runs/full-04.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | 106.2 ps on `core_clk`, 70.7 ps on `mac_clk` (46.5 and 36.4 ps on the placement estimate) | runs/full-04.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | -26.0 ps, 36 of 1,332 timed inputs; 82 hold cells on those paths | runs/full-04.rst |
-| Pin slew at SS | 320 ps | 88 pins over, worst 458 ps | runs/full-04.rst |
-| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-04.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-04.rst |
-| GDS above M7 | none | none (own check) | runs/full-04.rst |
-| SLVT share | at most 28% of cells | 10.0% of 91,253 routed cells | runs/full-04.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-04.rst |
-| Starting utilization | 56% | 56.32% at the floorplan, 63.18% final | runs/full-04.rst |
+| Static IR drop per rail (sign-off) | at most 3% | 2.77% VDD, 2.53% VSS at 84.7 mW | runs/full-04-eco.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.66% VDD, 4.52% VSS before the ECO (3.07% / 2.84% with the macros tied, ngspice) | runs/full-04.rst |
+| Clock slew at TT | 60 ps | 157.7 ps, 36 of 15,291 pins over | runs/full-04-eco.rst |
+| Port-register skew at SS | 45.5 ps | 34.1 ps on `core_clk`, 12.2 ps on `mac_clk` | runs/full-04-eco.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | 106.1 ps on `core_clk`, 70.0 ps on `mac_clk` (46.5 and 36.4 ps on the placement estimate) | runs/full-04-eco.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +10.5 ps, 0 of 1,332 timed inputs below; 216 hold cells on those paths | runs/full-04-eco.rst |
+| Pin slew at SS | 320 ps | 91 pins over, worst 457 ps | runs/full-04-eco.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-04-eco.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-04-eco.rst |
+| GDS above M7 | none | none (own check) | runs/full-04-eco.rst |
+| SLVT share | at most 28% of cells | 9.9% of 92,135 routed cells | runs/full-04-eco.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-04-eco.rst |
+| Starting utilization | 56% | 56.32% at the floorplan, 63.40% final | runs/full-04-eco.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
 | Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-04.rst |
 | Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-04.rst (sign-off bench) |
@@ -58,39 +63,46 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/full-02.rst, `make ci` |
 
 The coverage and mutant figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in full run 04.
+sign-off's `coverage` and `mutants` checks passed again in both runs of
+full run 04 (99.81% lines, 99.16% branches, every mutant caught).
 
 Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- Setup on the OUT reader's `read_slot` select into `out_data` is 145.3 ps
-  short after routing. The select is decoded east of the parse banks, drives
+- Setup on the OUT reader's `read_slot` select into `out_data` is 143.4 ps
+  short after routing at SS. The select is decoded east of the parse banks, drives
   the data muxes west of them, and the muxed data crosses the bank row again;
   about 90 um of each crossing lies over the macros, where no buffer can
   stand. A long-wire repair before routing made the global routes worse
   (runs/clock-tree-trials.rst, T5).
-- Hold and clock slew: the `g_stream[1]` slot gates' registers lie on both
-  sides of the second parse-bank pair. The tree buffers now stand at their
-  registers, but the branch net that feeds the east half was routed 215 um
-  around the bank pair for 45 um of distance, and that half's clock comes
-  100 ps late at FF: it carries the worst hold miss and all 36 clock-slew
-  misses. The OUT pointer table's clock hangs 74 um from its pin, and its
-  inputs miss hold by up to 26 ps at FF.
-- The flop spread misses the 50 ps target on both clocks (106.2 ps on
-  `core_clk`, 70.7 ps on `mac_clk`, extracted at SS). The own clock check
+- Clock slew: the `g_stream[1]` slot gates' registers lie on both sides of
+  the second parse-bank pair. The tree buffers now stand at their registers,
+  but the branch net that feeds the east half was routed 215 um around the
+  bank pair for 45 um of distance, and that half's clock comes 100 ps late
+  at FF: all 36 clock-slew misses are its leaves. Before the hold ECO it also
+  carried the worst hold miss (-61.5 ps), and the OUT pointer table, whose
+  clock hangs 74 um from its pin, missed hold at its inputs by up to 26 ps;
+  the ECO's 848 hold cells mended both.
+- Pin slew: 91 pins on nets that cross the parse-bank row over the macros,
+  driven by buffers too weak for their routed wire (a BUFx2 into 184 um).
+  The ECO repairs slew on wire-load estimates and does not see them.
+- The flop spread misses the 50 ps target on both clocks (106.1 ps on
+  `core_clk`, 70.0 ps on `mac_clk`, extracted at SS). The own clock check
   had no bar on it when full run 04 ran and passed; it now fails on a spread
   over 50 ps, and on full run 04's final database it reads
   `own: clock_tree FAIL core_clk flop spread 106.2 ps is over the 50 ps
   target; mac_clk flop spread 70.7 ps is over the 50 ps target`.
-- Static IR drop: sign-off reads 2.94% on VDD, within 3%. With each upright
+- Static IR drop: sign-off reads 2.77% on VDD, within 3%. With each upright
   bank's current spread over its M4 stripes instead of tied to one node, the
   drop reads 4.66% at the inner end of the first parse bank, 80 um from the
-  edge (runs/full-04.rst); the chip top inherits more than sign-off's figure.
-- The ECO stage makes threshold-voltage swaps alone by default.
-  `ECO_CELLS=hold` adds cells for hold and slew; `ECO_CELLS=1` also repairs
-  setup by cell moves, which on full run 02's database took setup from
-  -102.6 to -147.2 ps.
+  edge (full run 04 before the ECO, runs/full-04.rst); the chip top inherits
+  more than sign-off's figure.
+- The ECO stage's default became `ECO_CELLS=hold` after full run 04, whose
+  first `make signoff` ran with swaps alone; the release database is that
+  run's routed database with `ECO_CELLS=hold`. `ECO_CELLS=1`, which also
+  repairs setup by cell moves, took setup from -102.6 to -147.2 ps on full
+  run 02's database.
 - The timing models that `make handoff` writes carry no derates.
 - No bench reached the OUT walker's last row (0x1FF) until
   `tests/unit/run_out_walker.sh`. It checks every row that the walker reads
@@ -170,12 +182,13 @@ checkpoint under `build/` and runs again only when the content of its inputs
 changes. Set `NUM_THREADS` to pin the thread count (8 by default).
 
 The ECO stage times the routed database with parasitics extracted in a
-session of its own (`flow/eco_time.tcl`, before and after) and, by default,
-mends setup with threshold-voltage swaps alone, which keep every route.
-`ECO_CELLS=hold` also adds and resizes cells for hold, slew and capacitance
-and routes their nets again; `ECO_CELLS=1` repairs setup by every move as
-well. Before each incremental route the stage removes the wires of nets that
-meet a pin on a gcell edge, which stopped earlier cell ECOs (DRT-1231).
+session of its own (`flow/eco_time.tcl`, before and after). By default
+(`ECO_CELLS=hold`) it mends setup with threshold-voltage swaps, which keep
+every route, and adds and resizes cells for hold, slew and capacitance and
+routes their nets again. `ECO_CELLS=0` makes the swaps alone, and
+`ECO_CELLS=1` also repairs setup by every cell move. Before each
+incremental route the stage removes the wires of nets that meet a pin on a
+gcell edge, which stopped earlier cell ECOs (DRT-1231).
 
 ## Sign-off
 
@@ -220,21 +233,26 @@ budgets, scan and supply, and which run made each figure.
 | Item | Value |
 |---|---|
 | Version | 1.0, **not signed off** |
-| Database | full run 04 (runs/full-04.rst), scripts of commit 45edbc7 |
-| Sign-off | `SIGNOFF FAIL`: slack, clocks and electrical open; ir, drc and record failed only on pending rows that nothing failed under, since removed |
-| Hand-off views | `make handoff` on full run 04's final database: every view written and every check passed (runs/full-04.rst) |
+| Database | full run 04 (scripts of commit 45edbc7) with the hold ECO (`ECO_CELLS=hold`, commit 5932c56): runs/full-04-eco.rst |
+| Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical` |
+| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-04-eco.rst) |
+| Figures | `runs/signoff.csv`, written by that run's `--record` |
 
 Release 1.0 is handed over with these misses, from `signoff/pending`:
 
-- setup -145.3 ps at SS on 128 endpoints (the OUT reader's `read_slot`
+- setup -143.4 ps at SS on 131 endpoints (the OUT reader's `read_slot`
   select into `out_data`, across the parse-bank row);
-- hold -61.5 ps at FF on 60 endpoints, -56.5 ps at TT, -45.3 ps at SS (the
-  `g_stream[1]` slot-4 branch routed around the second bank pair, the OUT
-  pointer table's inputs, one scan input);
-- clock slew 156.3 ps at TT on 36 of 15,291 clock pins (the same branch);
-- 88 pins over the 320 ps slew limit at SS (worst 458 ps).
+- clock slew 157.7 ps at TT on 36 of 15,291 clock pins (the `g_stream[1]`
+  slot-4 branch routed around the second bank pair);
+- 91 pins over the 320 ps slew limit at SS, worst 457 ps (nets across the
+  parse-bank row);
 
-The known weaknesses above apply to the release, the spread IR estimate of
-4.66% among them. Between commit 45edbc7 and the release commit only records,
-docs, the pending list and `flow/eco.tcl` changed; the last gained the
-`ECO_CELLS=hold` mode and runs as before by default.
+and, from the project's own checks, the flop spread of 106.1 ps on
+`core_clk` and 70.0 ps on `mac_clk` against 50 ps. The known weaknesses
+above apply to the release, the spread IR estimate of 4.66% among them.
+
+Between commit 45edbc7 and the release commit, the flow changed only in the
+ECO stage (the `ECO_CELLS=hold` mode, which the release database used, and
+which is now the default) and in the own clock check's new bar on the flop
+spread; the rest are records, docs and the pending list. No `make signoff`
+was run at the release commit itself.
