@@ -104,9 +104,17 @@ The project's own scripts (as in commit 5932c56)::
 
 The clock check of commit 5932c56 had no bar on the 50 ps flop spread; the
 check of commit 1d73aee fails on it (106.1 ps on ``core_clk``, 70.0 ps on
-``mac_clk``), as it does on full run 04's database. The scan shift
-simulation, the four-state reset simulation and their broken copies: see
-below.
+``mac_clk``), as it does on full run 04's database. Every spoiled input
+failed its own check as intended, and the simulations read::
+
+   SCAN PASS: 16 chains, 15291 of 15291 scan flops shifted, 105 clock gates enabled by scan_en
+   SCAN_BROKEN PASS: every broken copy was caught on its broken chain
+   RESET_X PASS
+   reset_x_broken: PASS, the broken copy was caught
+
+``make signoff`` exited 0: the verdict is open, not failed, and every part
+passed with the scripts of commit 5932c56. With the clock check of commit
+1d73aee it would fail on the flop spread.
 
 Hand-off views
 --------------
