@@ -63,9 +63,12 @@ global_route -start_incremental
 # at every timing update, and hold repair on the first full run had made no pass after 6
 # minutes that way. repair_design must come before any swap: with nets marked for the
 # router, it stops on their stale global routes (RSZ-0074). With ECO_CELLS=0 no cell is
-# added or resized, so that every route stands.
+# added or resized, so that every route stands. The repair aims 20% under the slew limit
+# and 10% under the capacitance limits, since its estimates of the nets it changes miss
+# the detours of their routes over the macros: without the margins full run 04's ECO left
+# 91 pins over the slew limit, with them 55 (runs/realign-region-trials.rst).
 if {$with_cells} {
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
 }
 
 # Setup: threshold-voltage swaps first, which keep each cell's footprint and pins, so that

@@ -137,7 +137,137 @@ check_power_grid -net VSS
 # Place timing-driven; scan inputs stay open until the chains are stitched below. The
 # placer's repair leaves scan_en alone, which gets its own tree after placement.
 set_dont_touch [get_nets [$scan_enable getName]]
+
+# Keep the forwarding stream's slots and realigning logic on one side of the parse banks.
+# The OUT reader's stream 1 (forwarding, to the TX FIFO at the east end) takes its rows
+# from all four parse banks into eight slot registers, and realigns two slots into its
+# beat register through an 8-way select and a 16-way byte shift. Placed freely, its slot
+# registers spread over both sides of the bank row and the channel between the pairs, and
+# the select path crossed the bank row five times (full run 04, -143 ps). During global
+# placement two regions east of the banks hold them, in the order of the data: the slot
+# registers with their clock gates and the bank selects into them in the strip between
+# the banks and the OUT pointer table, from the south edge, where the banks' read pins
+# are; the head, select and beat registers with the realigning logic in the strip east of
+# it, between the pointer tables. The regions hold no macro, since the placer fills a
+# macro's area inside a region like free space (a region over the second bank pair and
+# the channel beside it put 6,058 of its cells on the banks). They are removed after
+# global placement, so that legalization, the clock tree and the repairs place their
+# cells freely. On full run 04's netlist this took setup at global routing after repair
+# from -144.4 to +10.9 ps (runs/realign-region-trials.rst).
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+proc cone_stop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} [$master getName]]}]
+}
+# The registers and clock gates whose names match a pattern, with the logic cones into
+# the registers up to other registers, clock gates and macros; cells already taken are
+# left out
+proc cone_group {pattern taken} {
+  set members [dict create]
+  set seeds {}
+  foreach inst [$::block getInsts] {
+    set name [plain_name $inst]
+    if {[regexp $pattern $name] && ![dict exists $taken $name]} {
+      dict set members $name $inst
+      if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend seeds $inst
+      }
+    }
+  }
+  set queue $seeds
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set name [plain_name $cell]
+        if {[cone_stop $cell] || [dict exists $members $name] || [dict exists $taken $name]} {
+          continue
+        }
+        dict set members $name $cell
+        lappend queue $cell
+      }
+    }
+  }
+  return $members
+}
+set slot_cells [cone_group {^u_out_reader\.g_stream\[1\]\.g_slot\[[0-9]\]\.(data|u_gate)} {}]
+set beat_cells [cone_group {^u_out_reader\.(g_stream\[1\]\.(read_slot|head_|u_out_gate)|out_data\[(12[89]|1[3-9][0-9]|2[0-4][0-9]|25[0-5])\]|out_bytes\[([5-9])\]|out_(first|last)\[1\]|out_entry\[([5-9])\])} $slot_cells]
+set regions {}
+foreach {name cells box} [list realign_slots $slot_cells {202.0 2.2 221.8 100.0} \
+                               realign_beat $beat_cells {222.6 44.8 247.6 110.0}] {
+  set area 0.0
+  foreach inst [dict values $cells] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap v $box {expr {round($v * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict values $cells] {
+    $group addInst $inst
+  }
+  lappend regions [list $name $region $group [dict values $cells] $box]
+  puts [format "place: stream 1 %s: %d cells of %.1f um2, held in (%s) during global placement" \
+          $name [dict size $cells] $area $box]
+}
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Report where the groups landed, then free them
+foreach item $regions {
+  lassign $item name region group cells box
+  lassign [lmap v $box {expr {round($v * $dbu)}}] x0 y0 x1 y1
+  set outside 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      incr outside
+    }
+    $group removeInst $inst
+  }
+  puts "place: $outside of [llength $cells] cells of $name outside their region after global placement"
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# Keep each reset synchronizer's two stages beside its output register, inside its clock's
+# tree. The placer drew them toward their reset port on the south edge: in full run 04 the
+# MAC reset's stages stood 140 um west of its output register and of every other mac_clk
+# register, and their leaf came 40 ps after the rest of the clock (70 ps of flop spread,
+# against 32 without them). The port's path into the first stage is bounded by a 900 ps
+# maximum delay that ignores clock latency, which a longer wire leaves met.
+foreach sync {u_core_rst_sync u_core_fifo_rst_sync u_mac_rst_sync u_mac_fifo_rst_sync} {
+  set output [$block findInst "$sync.rst_out\$_DFF_P_"]
+  if {$output eq "NULL"} {
+    error "place: no output register in the reset synchronizer $sync"
+  }
+  lassign [$output getLocation] x y
+  foreach stage {stage1 stage2} {
+    set flop [$block findInst "$sync.u_sync.$stage\$_DFF_P_"]
+    if {$flop eq "NULL"} {
+      error "place: no $stage in the reset synchronizer $sync"
+    }
+    lassign [$flop getLocation] old_x old_y
+    $flop setLocation $x $y
+    puts [format "place: %s.%s moved %.1f um to its output register" $sync $stage \
+            [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+  }
+}
 
 # Stitch the chains by location: 14 on core_clk and 2 on mac_clk. The registers of a
 # clock gate with at least 32 of them stay together on one stretch of a chain, so that

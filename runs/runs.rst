@@ -220,3 +220,23 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck, 92 of 459 windows)
      - 12,716
      - `full-04-eco <full-04-eco.rst>`_
+   * - region trials T1, T2
+     - placement to global route on full-04's netlist, stream 1's slots and
+       realigning logic held east of the parse banks in one region (T1) or
+       two (T2) during global placement (runs/realign-region-trials.rst)
+     - -30.0 (T1), +10.9 (T2) (global route, after repair)
+     - -519 (T1), 0 (T2)
+     - -47.7 (T1), -29.6 (T2) (FF, global route)
+     - 0
+     -
+     -
+     - `realign-region-trials <realign-region-trials.rst>`_
+   * - ECO trial T3
+     - full-04's ECO with slew and capacitance margins in its repair
+     - -142.2 (SS, own extraction)
+     -
+     - +10.9 (FF, own extraction)
+     -
+     - 0 (router)
+     -
+     - `realign-region-trials <realign-region-trials.rst>`_ (The ECO's slew margin)
