@@ -240,3 +240,14 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router)
      -
      - `realign-region-trials <realign-region-trials.rst>`_ (The ECO's slew margin)
+   * - release-1.0
+     - ``make signoff RECORD=1`` and ``make handoff`` from a clean checkout
+       at the release commit (79ed744): the same final database as
+       full-04-eco
+     - -143.4 (SS, extracted)
+     - -7,760
+     - +30.6 (SS), +10.2 (FF)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,716
+     - `release-1.0 <release-1.0.rst>`_

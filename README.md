@@ -233,10 +233,11 @@ budgets, scan and supply, and which run made each figure.
 | Item | Value |
 |---|---|
 | Version | 1.0, **not signed off** |
-| Database | full run 04 (scripts of commit 45edbc7) with the hold ECO (`ECO_CELLS=hold`, commit 5932c56): runs/full-04-eco.rst |
-| Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical` |
-| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-04-eco.rst) |
-| Figures | `runs/signoff.csv`, written by that run's `--record` |
+| Commit | 79ed744, tag `v1.0` |
+| Database | `make signoff RECORD=1` from a clean checkout at the release commit (runs/release-1.0.rst); the same final database as full run 04 with the hold ECO (runs/full-04-eco.rst), which had been made in two steps |
+| Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the flop spread |
+| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/release-1.0.rst) |
+| Figures | `runs/signoff.csv`, which the release run's `--record` wrote again, unchanged |
 
 Release 1.0 is handed over with these misses, from `signoff/pending`:
 
@@ -251,8 +252,7 @@ and, from the project's own checks, the flop spread of 106.1 ps on
 `core_clk` and 70.0 ps on `mac_clk` against 50 ps. The known weaknesses
 above apply to the release, the spread IR estimate of 4.66% among them.
 
-Between commit 45edbc7 and the release commit, the flow changed only in the
-ECO stage (the `ECO_CELLS=hold` mode, which the release database used, and
-which is now the default) and in the own clock check's new bar on the flop
-spread; the rest are records, docs and the pending list. No `make signoff`
-was run at the release commit itself.
+The release run at commit 79ed744 made the same placed and routed DEF files
+and the same final database as full run 04 and its ECO, and sign-off read
+the same figures; its hand-off views are the same files as those of the
+earlier hand-off (runs/release-1.0.rst).
