@@ -222,7 +222,9 @@ the fix and the test or run that covers it.
        pointer table, whose clock hangs on the tree 74 um from its pin, with
        82 hold cells; in runs/full-04-eco.rst, after the hold ECO on that
        database: worst +10.5 ps, none below 0, 216 hold cells on the paths
-       into 210 inputs; met at FF in the functional mode
+       into 210 inputs; in runs/full-05.rst: worst +11.9 ps, none below 0,
+       196 hold cells on the paths into 196 inputs; met at FF in the
+       functional mode
    * - H
      - Sign-off ties all supply pins of a macro to one node, so an upright
        bank against an edge counts as drawing its current at that edge. Spread
@@ -237,6 +239,7 @@ the fix and the test or run that covers it.
      - The spread estimate of every screen (runs/edge-floorplan-ir.rst: 6.34%
        with the old grid, 4.16% with the grid taken into the flow), and of
        full run 04's final layout (runs/full-04.rst): 4.66% / 4.52% against
-       sign-off's 2.94% / 2.69%, stated as a weakness in the README and the
-       integration notes. The spread estimate of full run 03's final layout
-       was not finished
+       sign-off's 2.94% / 2.69%, and of full run 05's final layout
+       (runs/full-05.rst): 4.27% / 4.32% against sign-off's 2.59% / 2.66%,
+       stated as a weakness in the README and the integration notes. The
+       spread estimate of full run 03's final layout was not finished

@@ -10,8 +10,8 @@ need to place the block in the chip, connect it and time it.
 Every macro stands against the north or south edge (the *NCM engine
 specification*, Floorplan). The notes give pin and strap positions by edge
 and half of an edge; exact coordinates are in the LEF abstract. Figures
-marked *release 1.0* come from full run 04 with the hold ECO
-(runs/full-04-eco.rst) and from ``make handoff`` on its final database.
+marked *release 1.1* come from full run 05 (runs/full-05.rst) and from
+``make handoff`` on its final database.
 
 Pins
 ----
@@ -170,32 +170,35 @@ hand-off constraints and 5% OCV.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.0, ps)
+   * - Figure (release 1.1, ps)
      - SS
      - TT
      - FF
    * - mean register clock arrival, ``core_clk`` / ``mac_clk``
-     - 416.1 / 275.5
-     - 323.3 / 218.8
-     - 272.2 / 187.6
+     - 400.3 / 246.2
+     - 309.2 / 191.6
+     - 259.1 / 161.8
    * - least room left outside, USB inputs / outputs (410 ps needed)
-     - 446.8 / 566.5
-     - 588.4 / 647.4
-     - 656.7 / 691.7
+     - 469.6 / 487.6
+     - 589.3 / 564.1
+     - 657.8 / 602.9
    * - least room left outside, MAC inputs / outputs (1,020 ps needed)
-     - 1,896.8 / 2,300.9
-     - 2,069.0 / 2,359.5
-     - 2,164.4 / 2,388.9
-   * - least hold margin at the ports (USB inputs)
-     - 47.5
-     - 28.2
-     - 14.3
+     - 1,888.1 / 2,257.4
+     - 2,047.5 / 2,334.7
+     - 2,137.3 / 2,377.5
+   * - least hold margin at the ports, USB inputs / MAC inputs
+     - 35.4 / 51.1
+     - 18.5 / 31.3
+     - 7.2 / 17.7
 
 The room and the hold margins above are the flat timer's (hand-off
 constraints, extracted parasitics, 5% OCV); the timing models give more room
-everywhere (516.6 ps for the USB inputs at SS) and more hold margin (40.9 ps
-at FF at the least), since they carry no derates. A top that times the block by its
-models must therefore keep its own OCV margin on these ports.
+everywhere (518.7 ps for the USB inputs at SS) and more hold margin (39.9 ps
+at FF at the least), since they carry no derates. A top that times the block
+by its models must therefore keep its own OCV margin on these ports. The
+least hold margin in the flat timer, 7.2 ps at FF on ``usb_out_tlast``, is
+half of release 1.0's 14.3 ps; a top whose own clock skew at that port
+exceeds it must add delay on the USB controller's side.
 
 Scan
 ----
@@ -210,7 +213,7 @@ functional operation both must be 0.
    * - Chains
      - Ports
      - Clock
-     - Length (release 1.0)
+     - Length (release 1.1)
    * - 0 to 13
      - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
@@ -247,22 +250,23 @@ to it, so the chip's own budget must leave those 3% to the block.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.0)
+   * - Figure (release 1.1)
      - Value
    * - power on the sustained workload
-     - 84.7 mW (66.4 mW of it the macros)
+     - 84.1 mW (66.4 mW of it the macros)
    * - static IR drop, VDD / VSS (sign-off, each macro tied to one node)
-     - 2.77% / 2.53%
+     - 2.59% / 2.66%
    * - the same with each macro's current spread over its M4 stripes
-       (own estimate, full run 04 before the hold ECO)
-     - 4.66% / 4.52%
+       (own estimate)
+     - 4.27% / 4.32%
    * - strap ends on each edge, VDD / VSS
      - 47 / 47 (94 of each net on the two edges)
 
 Sign-off ties all supply pins of a macro to one node, so an upright bank
 against an edge counts as drawing all its current at that edge. Spread over
-the bank's height, the drop reaches 4.66% at the inner end of the first
-parse bank, 80 um from the south edge. That is a weakness of this layout:
+the banks' height, the drop reaches 4.27% on VDD and 4.32% on VSS in the
+channel between the parse-bank pairs at the banks' north end, 84 um from the
+south edge (release 1.0: 4.66%). That is a weakness of this layout:
 the block then uses more than its 3%, and the top should allow for the
 larger figure until a full-chip analysis with the macros' real supply
 pattern shows otherwise. The SRAM power is the configuration's stated
@@ -320,9 +324,10 @@ Hand-off views
 (``build/flow/final.odb`` with its GDS and netlist) and writes them to
 ``build/handoff/``, which is never committed. Run ``make final`` first: the
 hand-off has no rule on the layout, so asking for it never starts the flow.
-Release 1.0's views were built from the final database of full run 04 with
-the hold ECO (runs/full-04-eco.rst). ``make handoff`` listed every view
-below, and its GDS, scan chain, LEF, SDC and port budget checks passed.
+Release 1.1's views were built from the final database of full run 05
+(runs/full-05.rst); release 1.0's from that of full run 04 with the hold ECO
+(runs/release-1.0.rst). Each time ``make handoff`` listed every view below,
+and its GDS, scan chain, LEF, SDC and port budget checks passed.
 
 .. list-table::
    :header-rows: 1

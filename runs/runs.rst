@@ -251,3 +251,15 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck, 92 of 459 windows)
      - 12,716
      - `release-1.0 <release-1.0.rst>`_
+   * - full-05
+     - ``make signoff RECORD=1`` from a clean checkout of d0b91de: stream
+       1's realigning logic held east of the parse banks during placement,
+       reset synchronizer stages at their output register, slew margins in
+       the ECO; release 1.1
+     - +9.4 (SS, extracted)
+     - 0
+     - +23.2 (SS), -0.098 (FF, 1 endpoint)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,510
+     - `full-05 <full-05.rst>`_

@@ -8,24 +8,27 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-04-eco.png" alt="Routed layout of release 1.0 (full run 04 with the hold ECO)" width="480">
+<img src="runs/images/full-05.png" alt="Routed layout of release 1.1 (full run 05)" width="480">
 
 ## Status
 
-The block is **not signed off**: sign-off reads `SIGNOFF OPEN` with setup,
-clock slew and pin slew open. Release 1.0 (below) is the hand-off of its best
-routed database with these misses. The RTL is frozen (doc/integration.rst,
-RTL freeze) and the outline is fixed with it. The figures below come from
-full run 04 with the hold ECO (runs/full-04-eco.rst): full run 04
-(runs/full-04.rst, `make signoff RECORD=1` from an empty build folder with
-the scripts of commit 45edbc7), then `make signoff ECO_CELLS=hold RECORD=1`
-on its routed database at commit 5932c56. The misses are listed in
+The block is **not signed off**: sign-off reads `SIGNOFF OPEN` with three
+checks open on small misses: hold at FF on one scan hop (-0.098 ps), clock
+slew at TT on 16 pins and pin slew at SS on 4 pins; setup is met at every
+corner. Release 1.1 (below) is the hand-off of this database with these
+misses. The RTL is frozen (doc/integration.rst, RTL freeze) and the outline
+is fixed with it. The figures below come from full run 05
+(runs/full-05.rst): `make signoff RECORD=1` from a clean checkout of commit
+d0b91de, whose flow is that of the release commit. The misses are listed in
 `signoff/pending` with their figures and causes.
 
-Closed since full run 03: static IR drop, DRC, hold at every corner, hold at
-the SRAM inputs, port-register skew, pulse width and the record. Open: setup
-at SS, clock slew at TT on 36 pins, pin slew, and the flop spread (own
-check).
+Closed since release 1.0 (full run 04 with the hold ECO): setup at SS
+(-143.4 to +9.4 ps), by holding the OUT reader's forwarding stream's slots
+and realigning logic east of the parse banks during placement
+(runs/realign-region-trials.rst), and the `mac_clk` flop spread (70.0 to
+27.1 ps), by placing the MAC reset synchronizer with its clock's registers.
+Open: hold at FF by 0.098 ps on one endpoint, clock slew at TT on 16 pins,
+pin slew at SS on 4 pins, and the `core_clk` flop spread (own check).
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
@@ -38,72 +41,71 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | -143.4 ps on 131 endpoints (met at TT and FF) | runs/full-04-eco.rst |
-| Hold at SS, TT and FF | 0 ps | +30.6 ps at SS, +17.7 ps at TT, +10.2 ps at FF, both modes | runs/full-04-eco.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | +15.2 ps after the tree's repair (estimate) | runs/full-04.rst |
-| Static IR drop per rail (sign-off) | at most 3% | 2.77% VDD, 2.53% VSS at 84.7 mW | runs/full-04-eco.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.66% VDD, 4.52% VSS before the ECO (3.07% / 2.84% with the macros tied, ngspice) | runs/full-04.rst |
-| Clock slew at TT | 60 ps | 157.7 ps, 36 of 15,291 pins over | runs/full-04-eco.rst |
-| Port-register skew at SS | 45.5 ps | 34.1 ps on `core_clk`, 12.2 ps on `mac_clk` | runs/full-04-eco.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | 106.1 ps on `core_clk`, 70.0 ps on `mac_clk` (46.5 and 36.4 ps on the placement estimate) | runs/full-04-eco.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +10.5 ps, 0 of 1,332 timed inputs below; 216 hold cells on those paths | runs/full-04-eco.rst |
-| Pin slew at SS | 320 ps | 91 pins over, worst 457 ps | runs/full-04-eco.rst |
-| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-04-eco.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-04-eco.rst |
-| GDS above M7 | none | none (own check) | runs/full-04-eco.rst |
-| SLVT share | at most 28% of cells | 9.9% of 92,135 routed cells | runs/full-04-eco.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-04-eco.rst |
-| Starting utilization | 56% | 56.32% at the floorplan, 63.40% final | runs/full-04-eco.rst |
+| Setup at SS, routed and extracted | 0 ps | **+9.4 ps, met** (+151.5 ps at TT, +190.5 ps at FF) | runs/full-05.rst |
+| Hold at SS, TT and FF | 0 ps | -0.098 ps at FF on 1 of 31,985 endpoints (a scan hop), +12.3 ps at TT, +23.2 ps at SS, both modes | runs/full-05.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | -6.1 ps after the tree's repair (estimate), +9.4 ps at global routing after repair | runs/full-05.rst |
+| Static IR drop per rail (sign-off) | at most 3% | 2.59% VDD, 2.66% VSS at 84.1 mW | runs/full-05.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.27% VDD, 4.32% VSS (2.70% / 2.80% with the macros tied, ngspice) | runs/full-05.rst (`make ir-screen`) |
+| Clock slew at TT | 60 ps | 99.0 ps, 16 of 15,291 pins over | runs/full-05.rst |
+| Port-register skew at SS | 45.5 ps | 35.9 ps on `core_clk`, 9.2 ps on `mac_clk` | runs/full-05.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | 71.9 ps on `core_clk`, **27.1 ps** on `mac_clk` (57.2 and 31.7 ps on the placement estimate) | runs/full-05.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +11.9 ps, 0 of 1,332 timed inputs below; 196 hold cells on those paths | runs/full-05.rst |
+| Pin slew at SS | 320 ps | 4 pins over, worst 340.7 ps (none at TT and FF) | runs/full-05.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-05.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-05.rst |
+| GDS above M7 | none | none (own check) | runs/full-05.rst |
+| SLVT share | at most 28% of cells | 6.2% of 90,395 routed cells | runs/full-05.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-05.rst |
+| Starting utilization | 56% | 56.32% at the floorplan, 62.90% final | runs/full-05.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-04.rst |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-04.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-05.rst |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-05.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/full-02.rst, `make ci` |
 
 The coverage and mutant figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in both runs of
-full run 04 (99.81% lines, 99.16% branches, every mutant caught).
+sign-off's `coverage` and `mutants` checks passed again in full run 05
+(99.81% lines, 99.165% branches, every mutant caught).
 
 Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- Setup on the OUT reader's `read_slot` select into `out_data` is 143.4 ps
-  short after routing at SS. The select is decoded east of the parse banks, drives
-  the data muxes west of them, and the muxed data crosses the bank row again;
-  about 90 um of each crossing lies over the macros, where no buffer can
-  stand. A long-wire repair before routing made the global routes worse
-  (runs/clock-tree-trials.rst, T5).
-- Clock slew: the `g_stream[1]` slot gates' registers lie on both sides of
-  the second parse-bank pair. The tree buffers now stand at their registers,
-  but the branch net that feeds the east half was routed 215 um around the
-  bank pair for 45 um of distance, and that half's clock comes 100 ps late
-  at FF: all 36 clock-slew misses are its leaves. Before the hold ECO it also
-  carried the worst hold miss (-61.5 ps), and the OUT pointer table, whose
-  clock hangs 74 um from its pin, missed hold at its inputs by up to 26 ps;
-  the ECO's 848 hold cells mended both.
-- Pin slew: 91 pins on nets that cross the parse-bank row over the macros,
-  driven by buffers too weak for their routed wire (a BUFx2 into 184 um).
-  The ECO repairs slew on wire-load estimates and does not see them.
-- The flop spread misses the 50 ps target on both clocks (106.1 ps on
-  `core_clk`, 70.0 ps on `mac_clk`, extracted at SS). The own clock check
-  had no bar on it when full run 04 ran and passed; it now fails on a spread
-  over 50 ps, and on full run 04's final database it reads
-  `own: clock_tree FAIL core_clk flop spread 106.2 ps is over the 50 ps
-  target; mac_clk flop spread 70.7 ps is over the 50 ps target`.
-- Static IR drop: sign-off reads 2.77% on VDD, within 3%. With each upright
+- Hold at FF misses by 0.098 ps on one scan hop,
+  `u_out_reader.g_stream[0].g_slot[5].data[80]` into the scan input of
+  `data[92]`. Both registers hang on the slot-5 branch whose leaf buffer
+  stands west of the first parse bank while the registers lie in the channel
+  between the bank pairs. The ECO repaired hold to 12 ps on its own
+  extraction before its reroute; the new wires took this hop 0.1 ps under.
+- Clock slew: 16 clock pins read 64 to 99 ps at TT against 60. Each is a
+  leaf of a branch whose buffer stands at x 116 um, west of the first
+  parse-bank pair, with registers 40 um away in the channel between the
+  pairs: the `g_stream[0]` slot-5 and slot-7 branches and the `forward_next`
+  gate's branches. The tree builder's buffers are drawn to their loads but
+  cannot stand on the banks, and a branch with loads on both sides keeps one
+  buffer.
+- Pin slew: 4 pins at SS, 3 to 21 ps over 320 ps: three on stream 0's slot
+  registers and one logic input. The ECO repairs slew with a 20% margin on
+  estimated wires, which took full run 04's misses from 91 to 55 pins in a
+  trial and full run 05's from 19 (before the ECO) to 4, on the flow's own
+  extraction.
+- The flop spread misses the 50 ps target on `core_clk`: 71.9 ps extracted
+  at SS (57.2 ps on the tree estimate), down from 106.1 ps. Each of the
+  forwarding stream's slot gates drives 128 registers over the whole height
+  of its strip (2 to 99 um), so its branch is deep. `mac_clk` reads 27.1 ps.
+- Static IR drop: sign-off reads 2.66% on VSS, within 3%. With each upright
   bank's current spread over its M4 stripes instead of tied to one node, the
-  drop reads 4.66% at the inner end of the first parse bank, 80 um from the
-  edge (full run 04 before the ECO, runs/full-04.rst); the chip top inherits
-  more than sign-off's figure.
-- The ECO stage's default became `ECO_CELLS=hold` after full run 04, whose
-  first `make signoff` ran with swaps alone; the release database is that
-  run's routed database with `ECO_CELLS=hold`. `ECO_CELLS=1`, which also
-  repairs setup by cell moves, took setup from -102.6 to -147.2 ps on full
-  run 02's database.
-- The timing models that `make handoff` writes carry no derates.
+  drop reads 4.27% on VDD and 4.32% on VSS, in the channel between the
+  parse-bank pairs at the banks' north end (166.3, 86.1 um), 84 um from the
+  south edge (full run 05, runs/full-05.rst); the chip top inherits more than
+  sign-off's figure.
+- The ECO stage makes one round. A second round on full run 05's ECO result
+  is a trial (runs/full-05.rst), not part of the flow.
+- The timing models that `make handoff` writes carry no derates. The least
+  port hold margin in the flat timer is 7.2 ps at FF, on `usb_out_tlast`
+  (release 1.0: 14.3 ps); doc/integration.rst gives the figures per corner.
 - No bench reached the OUT walker's last row (0x1FF) until
   `tests/unit/run_out_walker.sh`. It checks every row that the walker reads
   against the rows of its reference walk, and it catches each of eight mutant
@@ -228,7 +230,29 @@ netlist and chain list, and the stack script. Each check is seen to fail on
 a spoiled copy. doc/integration.rst gives the pins, clocks, resets, port
 budgets, scan and supply, and which run made each figure.
 
-## Release 1.0
+## Release 1.1
+
+| Item | Value |
+|---|---|
+| Version | 1.1, **not signed off** |
+| Database | full run 05: `make signoff RECORD=1` from a clean checkout of commit d0b91de (runs/full-05.rst) |
+| Release commit | the commit that carries this section; between d0b91de and it only records, docs, `signoff/pending` and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
+| Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
+| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-05.rst) |
+| Figures | `runs/signoff.csv`, written by full run 05's `--record` |
+
+Release 1.1 is handed over with these misses, from `signoff/pending`:
+
+- hold -0.098 ps at FF on one scan hop of `g_stream[0]` slot 5;
+- clock slew 99.0 ps at TT on 16 of 15,291 clock pins (branches whose
+  buffer stands west of the first parse-bank pair and whose registers lie in
+  the channel between the pairs);
+- 4 pins over the 320 ps slew limit at SS, worst 340.7 ps;
+
+and, from the project's own checks, the `core_clk` flop spread of 71.9 ps
+against 50 ps. The known weaknesses above apply to the release.
+
+## Release 1.0 (superseded by 1.1)
 
 | Item | Value |
 |---|---|
@@ -237,9 +261,9 @@ budgets, scan and supply, and which run made each figure.
 | Database | `make signoff RECORD=1` from a clean checkout at the release commit (runs/release-1.0.rst); the same final database as full run 04 with the hold ECO (runs/full-04-eco.rst), which had been made in two steps |
 | Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the flop spread |
 | Hand-off views | `make handoff` on that database: every view written and every check passed (runs/release-1.0.rst) |
-| Figures | `runs/signoff.csv`, which the release run's `--record` wrote again, unchanged |
+| Figures | the release run's `--record` wrote `runs/signoff.csv` again, unchanged; since release 1.1 the file holds full run 05's figures |
 
-Release 1.0 is handed over with these misses, from `signoff/pending`:
+Release 1.0 was handed over with these misses, from its `signoff/pending`:
 
 - setup -143.4 ps at SS on 131 endpoints (the OUT reader's `read_slot`
   select into `out_data`, across the parse-bank row);
@@ -249,8 +273,8 @@ Release 1.0 is handed over with these misses, from `signoff/pending`:
   parse-bank row);
 
 and, from the project's own checks, the flop spread of 106.1 ps on
-`core_clk` and 70.0 ps on `mac_clk` against 50 ps. The known weaknesses
-above apply to the release, the spread IR estimate of 4.66% among them.
+`core_clk` and 70.0 ps on `mac_clk` against 50 ps; its IR drop with the
+macros' current spread read 4.66% (runs/full-04.rst).
 
 The release run at commit 79ed744 made the same placed and routed DEF files
 and the same final database as full run 04 and its ECO, and sign-off read
