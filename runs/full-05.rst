@@ -225,6 +225,34 @@ arrival, room outside and hold margin per corner) are in doc/integration.rst,
 Port timing; the least hold margin in the flat timer is 7.2 ps at FF on
 ``usb_out_tlast`` (release 1.0: 14.3 ps).
 
+A second ECO round (trial)
+--------------------------
+
+``flow/eco.tcl`` run once more by hand, in a copy of this run's build folder
+at the same commit, on the ECO's own output (``ncm_engine.eco.odb``) with its
+own ``eco_after`` parasitics and summary, 6 threads; then ``make signoff``
+(without ``--record``) on the result. This is a trial of a second round, not
+a stage of the flow:
+
+- the repair found 23 nets with a slew miss on its margins and added no
+  buffer; the hold repair took 68 endpoints to +12.0 ps with 67 new cells;
+  197 cells new, moved or beside one, wires of 404 nets removed, detailed
+  route 0 markers after 21.8 minutes (18.2 GB at the peak);
+- the flow's own timing after it: setup +10.7 ps, hold +10.9 ps, 4 slew
+  misses;
+- sign-off: ``SIGNOFF FAIL ncm_engine (not signed off): 25 passed; failed:
+  slack, record; open: clocks, electrical``. Setup +10.7 ps and hold
+  +10.6 / +18.9 / +22.8 ps at FF / TT / SS in both modes, so ``slack``
+  failed only on its pending row, which nothing failed under any more;
+  ``record`` failed because the copy's ``runs/signoff.csv`` held release
+  1.0's figures. Clock slew (99.0 ps on 16 pins) and pin slew (4 pins,
+  worst 340.7 ps) were as in full run 05, IR drop 2.66%, 90,462 cells.
+
+A second round therefore closes hold but not the two slew misses: the
+clock-slew pins need a tree change, and the repair on estimated wires does
+not see the four data-pin misses. Both are next steps, with a second ECO
+round as a stage of the flow.
+
 Open items, their causes and the next steps
 -------------------------------------------
 
@@ -237,7 +265,8 @@ Open items, their causes and the next steps
   were drawn to their loads but cannot stand on the banks. The hold miss is
   a scan hop between two registers of the slot 5 branch. Next step: split a
   leaf whose loads lie on both sides of a macro into one buffer a side, in
-  ``flow/cts.tcl``, and a second ECO round for what remains.
+  ``flow/cts.tcl``, and a second ECO round, which met hold in a trial
+  (above).
 - **Pin slew (4 pins at SS, worst 340.7 ps).** Two scan inputs of stream
   0's slot registers (``g_slot[7].data[120]``, ``g_slot[6].data[126]``), the
   output of ``g_slot[7].data[95]`` and one logic input (``_075963_/A``), 3 to

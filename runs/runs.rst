@@ -263,3 +263,12 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck, 92 of 459 windows)
      - 12,510
      - `full-05 <full-05.rst>`_
+   * - full-05 ECO round 2 (trial)
+     - ``flow/eco.tcl`` again on full-05's ECO result, then sign-off
+     - +10.7 (SS, extracted)
+     - 0
+     - +22.8 (SS), +10.6 (FF)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,517
+     - `full-05 <full-05.rst>`_ (A second ECO round)

@@ -101,8 +101,10 @@ Known weaknesses:
   parse-bank pairs at the banks' north end (166.3, 86.1 um), 84 um from the
   south edge (full run 05, runs/full-05.rst); the chip top inherits more than
   sign-off's figure.
-- The ECO stage makes one round. A second round on full run 05's ECO result
-  is a trial (runs/full-05.rst), not part of the flow.
+- The ECO stage makes one round. A second round, tried by hand on full run
+  05's ECO result, met hold at every corner (+10.6 ps at FF) and left both
+  slew misses as they were (runs/full-05.rst); it is not yet a stage of the
+  flow.
 - The timing models that `make handoff` writes carry no derates. The least
   port hold margin in the flat timer is 7.2 ps at FF, on `usb_out_tlast`
   (release 1.0: 14.3 ps); doc/integration.rst gives the figures per corner.
