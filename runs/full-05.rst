@@ -266,7 +266,20 @@ Open items, their causes and the next steps
   a scan hop between two registers of the slot 5 branch. Next step: split a
   leaf whose loads lie on both sides of a macro into one buffer a side, in
   ``flow/cts.tcl``, and a second ECO round, which met hold in a trial
-  (above).
+  (above). The hold miss at FF, from sign-off's ``timing/func/FF`` report
+  (excerpt, instance names shortened): the capture register's clock pin
+  sees 80 ps of slew and 26.5 ps of leaf wire, and comes 65 ps after the
+  launch register's on the same slot branch::
+
+     Startpoint: u_out_reader.g_stream[0].g_slot[5].data[80]$_DFF_P_
+     Endpoint: u_out_reader.g_stream[0].g_slot[5].data[92]$_DFF_P_
+                         0.0153    0.0010    0.2407 ^ ...g_slot[5].data[80]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                         0.0358    0.0052    0.2963 v ...g_slot[5].data[92]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                         0.0802    0.0265    0.3052 ^ ...g_slot[5].data[92]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                   0.0080    0.3132   clock uncertainty
+                                  -0.0275    0.2857   clock reconvergence pessimism
+                                   0.0107    0.2964   library hold time
+                                            -0.0001   slack (VIOLATED)
 - **Pin slew (4 pins at SS, worst 340.7 ps).** Two scan inputs of stream
   0's slot registers (``g_slot[7].data[120]``, ``g_slot[6].data[126]``), the
   output of ``g_slot[7].data[95]`` and one logic input (``_075963_/A``), 3 to
