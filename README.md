@@ -238,7 +238,7 @@ budgets, scan and supply, and which run made each figure.
 |---|---|
 | Version | 1.1, **not signed off** |
 | Database | full run 05: `make signoff RECORD=1` from a clean checkout of commit d0b91de (runs/full-05.rst) |
-| Release commit | the commit that carries this section; between d0b91de and it only records, docs, `signoff/pending` and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
+| Release commit | tag `v1.1`, the commit that carries this section; between d0b91de and it only records, docs, `signoff/pending` and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
 | Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
 | Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-05.rst) |
 | Figures | `runs/signoff.csv`, written by full run 05's `--record` |
