@@ -290,6 +290,75 @@ proc serpentine {items band} {
   return $ordered
 }
 
+# Which macros stand west of a point, in its own row band: points with the same key see no
+# macro between them along a row. A serpentine that runs over a bank row in full run 05
+# stitched registers on both sides of the parse banks: 40 um hops over the banks, whose
+# routes took up to 341 ps of slew at the scan inputs against 320, and whose registers
+# straddled one clock branch (the run's hold miss was such a hop).
+proc side_key {x y} {
+  set key {}
+  set index 0
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 <= $x && $y > $y0 && $y < $y1} {
+      lappend key $index
+    }
+    incr index
+  }
+  return $key
+}
+
+# Whether a hop runs through a macro along both L-shaped paths
+proc hop_blocked {from to} {
+  lassign [flop_xy $from] x0 y0
+  lassign [flop_xy $to] x1 y1
+  set paths {}
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set blocked 0
+    foreach segment [list [list $x0 $y0 $cx $cy] [list $cx $cy $x1 $y1]] {
+      lassign $segment ax ay bx by
+      foreach box $::macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {min($ax, $bx) < $mx1 && max($ax, $bx) > $mx0 && min($ay, $by) < $my1 && max($ay, $by) > $my0} {
+          set blocked 1
+        }
+      }
+    }
+    lappend paths $blocked
+  }
+  return [expr {[lindex $paths 0] && [lindex $paths 1]}]
+}
+
+# A serpentine through each side of the macros in turn, from west to east; each side is
+# entered at the end nearer the last point
+proc serpentine_sides {items band} {
+  set sides [dict create]
+  foreach item $items {
+    lassign $item x y
+    dict lappend sides [side_key $x $y] $item
+  }
+  set keyed {}
+  dict for {key members} $sides {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / double([llength $members])}]
+    lappend keyed [list $mean $members]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    set part [serpentine [lindex $entry 1] $band]
+    if {[llength $ordered] > 0} {
+      lassign [lindex $ordered end] px py
+      lassign [lindex $part 0] ax ay
+      lassign [lindex $part end] bx by
+      if {abs($bx - $px) + abs($by - $py) < abs($ax - $px) + abs($ay - $py)} {
+        set part [lreverse $part]
+      }
+    }
+    lappend ordered {*}$part
+  }
+  return $ordered
+}
+
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   set net [$bterm getNet]
@@ -355,6 +424,13 @@ proc hop_length {from to} {
   return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  }
+}
 set min_group 32
 set band 10.0
 set chain_ports {}
@@ -383,7 +459,7 @@ foreach {clock_name chains} {core_clk 14 mac_clk 2} {
       set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) *
                       ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
       set group_band [expr {min(20.0, max(2.0, sqrt(3.0 * $area / $size)))}]
-      set order [lmap item [serpentine $items $group_band] {lindex $item 2}]
+      set order [lmap item [serpentine_sides $items $group_band] {lindex $item 2}]
       lappend units [list [expr {[tcl::mathop::+ {*}$xs] / $size}] [expr {[tcl::mathop::+ {*}$ys] / $size}] $order]
       incr grouped
     } else {
@@ -406,7 +482,7 @@ foreach {clock_name chains} {core_clk 14 mac_clk 2} {
   }
   set walk {}
   foreach slice $slices {
-    foreach unit [serpentine $slice $band] {
+    foreach unit [serpentine_sides $slice $band] {
       set order [lindex $unit 2]
       # Enter a stretch at its nearer end
       if {[llength $walk] > 0 && [llength $order] > 1 &&
@@ -441,6 +517,7 @@ foreach {clock_name chains} {core_clk 14 mac_clk 2} {
 
     set previous [port_net "scan_in\[$port\]"]
     set wire 0.0
+    set across_hops 0
     set last ""
     foreach inst $slice {
       [$inst findITerm SI] connect $previous
@@ -451,12 +528,14 @@ foreach {clock_name chains} {core_clk 14 mac_clk 2} {
       }
       if {$last ne ""} {
         set wire [expr {$wire + [hop_length $last $inst]}]
+        incr across_hops [hop_blocked $last $inst]
       }
       set last $inst
     }
     move_port "scan_out\[$port\]" $previous
     lappend chain_ports "$port:$clock_name:[llength $slice]"
-    puts [format "place: chain %d on %s, %d flops, %.0f um between them" $port $clock_name [llength $slice] $wire]
+    puts [format "place: chain %d on %s, %d flops, %.0f um between them, %d hops across a macro" $port $clock_name \
+      [llength $slice] $wire $across_hops]
   }
   puts "place: $clock_name: $grouped clock-gate groups kept together, [dict size $groups] groups in all"
   set first_chain [expr {$first_chain + $chains}]
