@@ -466,10 +466,26 @@ proc balance_leaves {port_name target delay_cell tolerance rounds} {
   set cells 0
   for {set round 0} {$round < $rounds && [llength $open] > 0} {incr round} {
     foreach item $open {
-      lassign $item buffer
+      lassign $item buffer sinks
       set tag [regsub -all {[^A-Za-z0-9]+} [$buffer getName] _]
       lassign [$buffer getLocation] x y
-      insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin [$buffer findITerm A]] \
+      # A leaf buffer that also drives buffers or clock gates takes its delay cell ahead of
+      # its registers alone: ahead of the buffer, the cell delays the whole branch below it.
+      # In a trial on full run 05's placement, three cells ahead of such a buffer of the
+      # statistics snapshot's branch made its 20 leaves 35 to 40 ps late.
+      set mixed 0
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $sinks $iterm] < 0} {
+          set mixed 1
+          break
+        }
+      }
+      if {$mixed} {
+        set load_pins [lmap iterm $sinks {sta_pin $iterm}]
+      } else {
+        set load_pins [sta_pin [$buffer findITerm A]]
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clkleaf${round}_$tag -net_name clkleaf${round}_$tag
       incr cells
@@ -500,6 +516,27 @@ proc balance_leaves {port_name target delay_cell tolerance rounds} {
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target]
 }
 
+# The centre of a set of load pins (database units), or the load nearest that centre if
+# the centre lies on a macro
+proc load_centre {macros xs ys} {
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  foreach macro $macros {
+    lassign $macro mx0 my0 mx1 my1
+    if {$cx > $mx0 && $cx < $mx1 && $cy > $my0 && $cy < $my1} {
+      set best {}
+      foreach x $xs y $ys {
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+          set best [list $d $x $y]
+        }
+      }
+      return [lrange $best 1 2]
+    }
+  }
+  return [list $cx $cy]
+}
+
 # Draw the tree builder's buffers to their loads. Where a gate's registers lie on both sides
 # of a bank pair, the builder's branch points fell on the macros and were moved to the
 # nearest free rows, in the 16 um channel between the pairs: in full run 03 the leaves of
@@ -513,13 +550,7 @@ proc draw_clock_buffers {reach rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {round($reach * $dbu)}]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  set macros [macro_boxes $block]
   set buffers {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]]} {
@@ -558,22 +589,7 @@ proc draw_clock_buffers {reach rounds} {
       if {$outside <= $limit} {
         continue
       }
-      set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-      set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      foreach macro $macros {
-        lassign $macro mx0 my0 mx1 my1
-        if {$cx > $mx0 && $cx < $mx1 && $cy > $my0 && $cy < $my1} {
-          set best {}
-          foreach x $xs y $ys {
-            set d [expr {abs($x - $cx) + abs($y - $cy)}]
-            if {$best eq "" || $d < [lindex $best 0]} {
-              set best [list $d $x $y]
-            }
-          }
-          lassign $best d cx cy
-          break
-        }
-      }
+      lassign [load_centre $macros $xs $ys] cx cy
       set master [$inst getMaster]
       set nx [expr {$cx - [$master getWidth] / 2}]
       set ny [expr {$cy - [$master getHeight] / 2}]
@@ -683,4 +699,320 @@ proc size_clock_buffers {cells slew_limit rounds} {
   }
   puts "cts: sized $resized of [llength $buffers] clock buffers to the smallest cell within $slew_limit ps of slew at their loads"
   return $resized
+}
+
+# Whether every L-shaped path from (x0, y0) to (x1, y1), along either axis first, runs
+# through a macro. Boxes are {x0 y0 x1 y1} in database units.
+proc blocked_segment {macros horizontal at from to} {
+  set lo [expr {min($from, $to)}]
+  set hi [expr {max($from, $to)}]
+  foreach box $macros {
+    lassign $box bx0 by0 bx1 by1
+    if {$horizontal} {
+      if {$at > $by0 && $at < $by1 && $lo < $bx1 && $hi > $bx0} {
+        return 1
+      }
+    } elseif {$at > $bx0 && $at < $bx1 && $lo < $by1 && $hi > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc across_macro {macros x0 y0 x1 y1} {
+  set first [expr {[blocked_segment $macros 1 $y0 $x0 $x1] || [blocked_segment $macros 0 $x1 $y0 $y1]}]
+  set second [expr {[blocked_segment $macros 0 $x0 $y0 $y1] || [blocked_segment $macros 1 $y1 $x0 $x1]}]
+  return [expr {$first && $second}]
+}
+
+proc macro_boxes {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $macros
+}
+
+# Give the registers of a clock buffer that lie across a macro from it a buffer of their own.
+# Where a branch has registers on both sides of a bank, the tree builder and
+# draw_clock_buffers leave its buffer on one side, and its wire runs round or over the
+# bank to the other: in full run 05 three such buffers west of the first parse bank drove
+# registers 40 um away in the channel between the bank pairs, at up to 99 ps of clock
+# slew at TT against 60, and the hold miss of that run was a scan hop between two of those
+# registers. Each such buffer gets a copy, driven from the same net and placed at the
+# centre of its far registers (or at the far register nearest that centre, if the centre
+# lies on a macro), which takes those registers over; the copy stands at the same depth of
+# the tree, and the leaf balancing that follows evens out what is left. Buffers and gates
+# across a macro stay where they are: in a trial on full run 05's placement, copies for
+# them zig-zagged the statistics block's branch over the first bank pair and made its
+# leaves 35 ps late. Returns the number of copies.
+proc split_clock_nets {} {
+  set block [ord::get_db_block]
+  set macros [macro_boxes $block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set copies 0
+  set moved_pins 0
+  foreach inst $buffers {
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] ok dx dy
+    set near 0
+    set far {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set load [[$iterm getInst] getMaster]
+      if {![$load isBlock] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DHL|DLL)} [$load getName]] &&
+          [across_macro $macros $dx $dy $x $y]} {
+        lappend far [list $iterm $x $y]
+      } else {
+        incr near
+      }
+    }
+    if {[llength $far] == 0 || $near == 0} {
+      continue
+    }
+    set xs [lmap item $far {lindex $item 1}]
+    set ys [lmap item $far {lindex $item 2}]
+    lassign [load_centre $macros $xs $ys] cx cy
+    set master [$inst getMaster]
+    set name "clkbuf_split${copies}_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+    set copy [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "clknet_split${copies}_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $net
+    foreach item $far {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved_pins
+    }
+    $copy setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr copies
+    puts [format "cts: %s drove %d of its %d loads across a macro; %s takes them at (%.1f, %.1f)" \
+      [$inst getName] [llength $far] [expr {[llength $far] + $near}] $name \
+      [expr {double($cx) / [$block getDbUnitsPerMicron]}] [expr {double($cy) / [$block getDbUnitsPerMicron]}]]
+  }
+  if {$copies > 0} {
+    global_connect
+  }
+  puts "cts: $copies clock buffers copied for $moved_pins loads across a macro"
+  return $copies
+}
+
+# Take a buffer out that drives nothing any more, with its net, and so on up the tree
+proc remove_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [driver_of $net]
+    if {$loads > 0 || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+# Hang each clock gate whose registers stay late after balance_clock higher up the clock's
+# ungated tree. In full run 05 the gates of the forwarding stream's slot 6, the IN block's
+# assembly register and the IN widener's low half came 53, 32 and 30 ps after the
+# free-running registers at the placement estimate, once the gates were sized up and no
+# buffer was left to bypass; the late end of the core clock's register spread (57 ps at the
+# estimate, 72 ps extracted, against 50) was theirs. A late gate moves to the net of the
+# ungated tree, within reach (um), whose arrival brings its registers closest to the
+# target (ps, slow corner), through a buffer of its own at that net's nearest pin; the
+# move stands only if it brings the registers closer by more than the tolerance.
+proc rehang_late_gates {port_name target hang_cell tolerance reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [sinks_below [[$block findBTerm $port_name] getNet]] free gates
+  set moved 0
+  foreach gate $gates {
+    set before [gate_mean $gate]
+    if {$before - $target <= $tolerance} {
+      continue
+    }
+    set candidates [ungated_nets $port_name]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set driver [driver_of $old_net]
+    if {$driver eq ""} {
+      continue
+    }
+    set offset [expr {$before - [get_property [sta_pin $driver] arrival_max_rise]}]
+    lassign [$clock_pin getAvgXY] ok x y
+    set best ""
+    foreach item $candidates {
+      lassign $item net arrival
+      if {$net eq $old_net} {
+        continue
+      }
+      set net_driver [driver_of $net]
+      if {$net_driver ne "" && [regexp {^(clkbal|clkleaf|clkmem|clkhang)} [[$net_driver getInst] getName]]} {
+        continue
+      }
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        set distance [pin_distance $iterm $x $y]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          lassign [$iterm getAvgXY] ok pin_x pin_y
+          set nearest [list $distance $pin_x $pin_y]
+        }
+      }
+      if {$nearest eq "" || [lindex $nearest 0] > $reach * $dbu} {
+        continue
+      }
+      # A buffer of its own adds about 10 ps at the slow corner
+      set predicted [expr {$arrival + $offset + 10.0}]
+      set gain [expr {abs($before - $target) - abs($predicted - $target)}]
+      if {$gain > $tolerance && ($best eq "" || $gain > [lindex $best 0])} {
+        set best [list $gain $net [lindex $nearest 1] [lindex $nearest 2]]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "balance: %s %s stays %+.1f ps late: no net of the ungated tree within %d um brings it closer" \
+        $port_name [$gate getName] [expr {$before - $target}] $reach]
+      continue
+    }
+    lassign $best gain net pin_x pin_y
+    set tag [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $hang_cell -load_pins [sta_pin $clock_pin] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name clkrehang_$tag -net_name clkrehang_$tag
+    estimate_parasitics -placement
+    set after [gate_mean $gate]
+    if {abs($after - $target) >= abs($before - $target) - $tolerance} {
+      # No gain: back to the old net
+      set hang_net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      remove_idle_buffers $hang_net
+      estimate_parasitics -placement
+      puts [format "balance: %s %s: a move to %s gave %+.1f ps for %+.1f; left where it was" \
+        $port_name [$gate getName] [$net getName] [expr {$after - $target}] [expr {$before - $target}]]
+      continue
+    }
+    remove_idle_buffers $old_net
+    estimate_parasitics -placement
+    incr moved
+    puts [format "balance: %s %s hung on %s: %+.1f -> %+.1f ps of the target %.1f" \
+      $port_name [$gate getName] [$net getName] [expr {$before - $target}] [expr {[gate_mean $gate] - $target}] $target]
+  }
+  puts "balance: $port_name: $moved late clock gates hung higher on the tree"
+  return $moved
+}
+
+# Move each free-running leaf buffer whose registers are late onto an earlier net of the
+# ungated tree within reach (um). The tree builder's branch for the free-running registers
+# west of the first bank pair crossed that pair three times on its way down (from x 60 to
+# 18, to 57 and back to 13 um), and its leaves came 27 ps after the target (ps, slow
+# corner) in a trial on this flow; one level up, the branch passes them 40 ps earlier.
+# Up to three nets, those whose arrival promises the registers closest to the target, are
+# tried in turn, and the best stands if it takes the registers closer by more than the
+# tolerance and leaves them at most early_limit early, which the leaf balancing that
+# follows makes up with delay cells. Returns the number of leaves moved.
+proc rehang_late_leaves {port_name target tolerance reach early_limit} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach leaf [clock_leaves $port_name] {
+    lassign $leaf buffer sinks
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    if {[llength [$output_net getITerms]] != [llength $sinks] + 1} {
+      continue
+    }
+    set before [mean_arrival $sinks]
+    if {$before - $target <= $tolerance} {
+      continue
+    }
+    set candidates [ungated_nets $port_name]
+    if {[lsearch -exact [lmap item $candidates {lindex $item 0}] $old_net] < 0} {
+      continue
+    }
+    set driver [driver_of $old_net]
+    if {$driver eq ""} {
+      continue
+    }
+    set old_arrival [get_property [sta_pin $driver] arrival_max_rise]
+    set offset [expr {$before - $old_arrival}]
+    lassign [$input getAvgXY] ok x y
+    set ranked {}
+    foreach item $candidates {
+      lassign $item net arrival
+      if {$net eq $old_net || $arrival >= $old_arrival - $tolerance} {
+        continue
+      }
+      set net_driver [driver_of $net]
+      if {$net_driver ne "" && [regexp {^(clkbal|clkleaf|clkmem|clkhang|clkrehang)} [[$net_driver getInst] getName]]} {
+        continue
+      }
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        set distance [pin_distance $iterm $x $y]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest ne "" && $nearest <= $reach * $dbu} {
+        lappend ranked [list [expr {abs($arrival + $offset - $target)}] $net]
+      }
+    }
+    set best ""
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 2] {
+      set net [lindex $item 1]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set after [mean_arrival $sinks]
+      if {$after <= $before - $tolerance && $after >= $target - $early_limit &&
+          ($best eq "" || abs($after - $target) < abs([lindex $best 0] - $target))} {
+        set best [list $after $net]
+      }
+      $input disconnect
+      $input connect $old_net
+    }
+    if {$best eq ""} {
+      estimate_parasitics -placement
+      continue
+    }
+    lassign $best after net
+    $input disconnect
+    $input connect $net
+    remove_idle_buffers $old_net
+    estimate_parasitics -placement
+    incr moved
+    puts [format "balance: %s %s moved to %s: %+.1f -> %+.1f ps of the target %.1f" \
+      $port_name [$buffer getName] [$net getName] [expr {$before - $target}] [expr {[mean_arrival $sinks] - $target}] $target]
+  }
+  puts "balance: $port_name: $moved late free-running leaves moved up the tree"
+  return $moved
 }

@@ -120,6 +120,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers \
   -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load
 source [file join [file dirname [info script]] balance_gates.tcl]
 draw_clock_buffers 10 6
+split_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 size_clock_buffers $buffers 35 2
@@ -134,7 +135,10 @@ report_clock_skew -hold
 set targets {}
 foreach port_name {core_clk mac_clk} {
   balance_clock $port_name BUFx2_ASAP7_75t_SL 10 6 0.75 40
+  rehang_late_gates $port_name [mean_arrival [lindex [sinks_below [[$block findBTerm $port_name] getNet]] 0]] \
+    BUFx4_ASAP7_75t_SL 10 40
   dict set targets $port_name [leaf_target $port_name 0.9]
+  rehang_late_leaves $port_name [dict get $targets $port_name] 10 40 40
   balance_leaves $port_name [dict get $targets $port_name] BUFx2_ASAP7_75t_SL 8 6
 }
 
@@ -151,6 +155,7 @@ foreach item $memory_gates {
 
 # Balance the leaves again, since the memories' buffers load the tree
 foreach port_name {core_clk mac_clk} {
+  rehang_late_leaves $port_name [dict get $targets $port_name] 10 40 40
   balance_leaves $port_name [dict get $targets $port_name] BUFx2_ASAP7_75t_SL 8 3
 }
 report_clock_skew -setup
