@@ -869,7 +869,13 @@ the setup time.
 A tree buffer stands within 10 um of the box of the pins that it drives,
 wherever its branch point would fall on a macro, so that the long wire of a
 branch that spans a bank pair is the one above the split, into a few buffer
-pins, and not a leaf into registers. Leaf buffers are sized to what their
+pins, and not a leaf into registers. Where a buffer still drives registers on
+both sides of a macro, the registers across the macro get a copy of the
+buffer of their own at their centre, fed from the same net, so that no leaf
+wire runs round a bank. A clock gate whose registers stay late after the
+balancing hangs higher on the free-running tree, and a leaf buffer that also
+drives other buffers takes its balancing delay ahead of its registers alone.
+Leaf buffers are sized to what their
 registers need (35 ps of slew at the slow corner before routing), and the
 tree has no dummy loads: the leaves are balanced with delay cells instead.
 This keeps the tree's power, most of it in the east strip, out of the IR
@@ -888,8 +894,10 @@ The block has full scan with synchronous reset. Flops are mapped to the QN
 types that have scan twins, and are swapped to the library's SDFH scan cells
 after synthesis. The chains are stitched by placement, and the registers of
 a clock gate with at least 32 of them stay together on one stretch of a
-chain, so that each scan hop is short and shares a leaf of the tree. There
-are 16 chains,
+chain, so that each scan hop is short and shares a leaf of the tree. Each
+stretch, and each slice of the walk, covers the registers on one side of the
+macros before those on the next, so that a hop crosses a bank only between
+two sides and not on every row of the walk. There are 16 chains,
 14 on ``core_clk`` (``scan_in`` and ``scan_out`` bits 0 to 13) and 2 on
 ``mac_clk`` (bits 14 and 15). A chain does not mix clocks and never ends on the
 first flop of a synchronizer. The ``mac_clk`` chains hold the port registers,

@@ -42,6 +42,15 @@ if {$setup >= 0 && $hold >= 0 && $free_setup >= 0 && $free_hold >= 0 && $slews =
   exit
 }
 
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Note each cell's footprint and place, to find what the repair touched; a swap between
 # threshold-voltage flavors keeps the footprint, pins and routes
 proc footprint {inst} {
@@ -57,6 +66,60 @@ foreach inst [$block getInsts] {
 # Follow the changes in the global router from here: a cell swap without it crashes in
 # the router's callback
 global_route -start_incremental
+
+# Slew misses on the extracted parasitics, before repair_design. That repair sizes and
+# buffers a net by its own estimate of the wire (EST-0027 here), so a net whose route runs
+# round or over a macro keeps its extracted slew: full run 05's ECO left 4 pins over the
+# limit (up to 341 ps at SS against 320) on nets that cross a parse bank, and a second
+# round, whose repair_design counted no miss, left them as they were. Each net with a pin
+# over the limit here gets a strong buffer beside its driver, which then drives the long
+# route; repair_design follows.
+proc escaped_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+set slew_nets [dict create]
+if {$with_cells} {
+  set slew_report "[file rootname $::env(OUTPUT)].slew.rpt"
+  report_check_types -max_slew -violators > $slew_report
+  set file [open $slew_report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set slew_pins 0
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    incr slew_pins
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin_name]} {
+      error "eco: unparsed line of the slew report: $line"
+    }
+    set pin [get_pins -quiet [escaped_name $pin_name]]
+    if {[llength $pin] != 1} {
+      error "eco: no single pin for $pin_name in the slew report"
+    }
+    dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  if {$slew_pins != [sta::max_slew_violation_count]} {
+    error "eco: $slew_report lists $slew_pins pins over the slew limit, the timer counts [sta::max_slew_violation_count]"
+  }
+}
+set slew_buffers 0
+foreach net_name [dict keys $slew_nets] {
+  set net [get_nets [escaped_name $net_name]]
+  set db_net [sta::sta_to_db_net $net]
+  set driver [driver_of_net $db_net]
+  if {$driver eq ""} {
+    puts "eco: $net_name has a slew miss but no cell drives it; left to the report"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew$slew_buffers -net_name eco_slew$slew_buffers
+  incr slew_buffers
+}
+puts "eco: [dict size $slew_nets] nets with slew misses on the extracted parasitics, $slew_buffers driver buffers added"
 
 # Slew and capacitance first, on the extracted parasitics; the nets that repair changes get
 # wire-load estimates. Estimating from the global routes instead reroutes each changed net

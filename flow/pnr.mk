@@ -183,6 +183,13 @@ REPAIR_ENV   := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SDC=$(PN
 # on full run 02's database that took hold at FF from -116.2 to -34.8 ps, but setup at SS
 # from -102.6 to -147.2 ps.
 ECO_CELLS    ?= hold
+# ECO rounds at most. A round's reroute can move a path it did not touch: full run 05's
+# round left hold at -0.1 ps at FF on one scan hop, and a second round, tried by hand on
+# its result, met hold at every corner (+10.6 ps at FF in sign-off; runs/full-05.rst).
+# Each further round starts from the previous one's extraction, and only while a figure
+# of eco_after.txt is missed; the rounds before the last keep their figures in
+# eco_roundN.txt.
+ECO_ROUNDS   ?= 2
 
 .PHONY: cts grt route eco final gds
 
@@ -216,7 +223,7 @@ grt: $(GRT_DB)
 route: $(ROUTED_DB)
 
 $(STAMPS)/eco.md5: FORCE
-	$(call content_stamp,flow/eco.tcl flow/eco_swap.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV) ECO_CELLS=$(ECO_CELLS))
+	$(call content_stamp,flow/eco.tcl flow/eco_swap.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV) ECO_CELLS=$(ECO_CELLS) ECO_ROUNDS=$(ECO_ROUNDS))
 
 # Extracted timing before and after the ECO, each in a session of its own
 $(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
@@ -230,6 +237,20 @@ $(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
 	    | tee $(PNR_DIR)/eco_swap.log; fi
 	INPUT=$@ SPEF=$(PNR_DIR)/eco_after.spef SUMMARY=$(PNR_DIR)/eco_after.txt SDC=$(PNR_SDC) \
 	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_after.log
+	@round=2; while [ "$(ECO_CELLS)" != 0 ] && [ $$round -le $(ECO_ROUNDS) ]; do \
+	  if grep -Eq '^setup [0-9.]+ hold [0-9.]+ free_setup [0-9.]+ free_hold [0-9.]+ slew 0 capacitance 0$$' \
+	      $(PNR_DIR)/eco_after.txt; then \
+	    echo "eco: every figure met after round $$((round - 1)): $$(cat $(PNR_DIR)/eco_after.txt)"; break; fi; \
+	  previous=$(PNR_DIR)/eco_round$$((round - 1)); \
+	  for kind in spef txt log; do cp $(PNR_DIR)/eco_after.$$kind $$previous.$$kind; done; \
+	  echo "eco: round $$round on $$(cat $$previous.txt)"; \
+	  INPUT=$@ OUTPUT=$(PNR_DIR)/eco_round$$round.odb SPEF=$$previous.spef SUMMARY=$$previous.txt \
+	    SWAPS=$(PNR_DIR)/eco_swaps$$round.txt ECO_CELLS=$(ECO_CELLS) $(REPAIR_ENV) $(RUN_OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(PNR_DIR)/eco_round$$round.log || exit 1; \
+	  mv $(PNR_DIR)/eco_round$$round.odb $@; \
+	  INPUT=$@ SPEF=$(PNR_DIR)/eco_after.spef SUMMARY=$(PNR_DIR)/eco_after.txt SDC=$(PNR_SDC) \
+	    $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_after.log || exit 1; \
+	  round=$$((round + 1)); done
 
 eco: $(ECO_DB)
 

@@ -190,9 +190,16 @@ session of its own (`flow/eco_time.tcl`, before and after). By default
 (`ECO_CELLS=hold`) it mends setup with threshold-voltage swaps, which keep
 every route, and adds and resizes cells for hold, slew and capacitance and
 routes their nets again. `ECO_CELLS=0` makes the swaps alone, and
-`ECO_CELLS=1` also repairs setup by every cell move. Before each
-incremental route the stage removes the wires of nets that meet a pin on a
-gcell edge, which stopped earlier cell ECOs (DRT-1231).
+`ECO_CELLS=1` also repairs setup by every cell move. A net with a pin over
+the slew limit on the extracted parasitics gets a strong buffer beside its
+driver before `repair_design`, which sizes by its own estimate of the wire
+and so misses routes that run round a macro. Before each incremental route
+the stage removes the wires of nets that meet a pin on a gcell edge, which
+stopped earlier cell ECOs (DRT-1231). The stage makes up to `ECO_ROUNDS`
+rounds (2 by default): a further round starts from the last round's
+extraction only while one of its figures (setup, hold, slew, capacitance)
+is missed, and each earlier round keeps its figures in
+`build/flow/eco_roundN.txt`.
 
 ## Sign-off
 
