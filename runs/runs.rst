@@ -272,3 +272,14 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck, 92 of 459 windows)
      - 12,517
      - `full-05 <full-05.rst>`_ (A second ECO round)
+   * - tree and scan trials C1 to C5
+     - clock tree on full-05's placement (C1, C2) and on a new placement with
+       the scan chains stitched one side of the macros at a time (C3 to C5);
+       C3 and C5 to global route (runs/clock-split-trials.rst)
+     - +15.2 (C3), +18.2 (C5) (global route, after repair)
+     - 0 (C3, C5)
+     - -18.1 (C3), -24.9 (C5) (FF, global route)
+     - 0
+     -
+     -
+     - `clock-split-trials <clock-split-trials.rst>`_
