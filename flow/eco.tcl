@@ -72,8 +72,13 @@ global_route -start_incremental
 # round or over a macro keeps its extracted slew: full run 05's ECO left 4 pins over the
 # limit (up to 341 ps at SS against 320) on nets that cross a parse bank, and a second
 # round, whose repair_design counted no miss, left them as they were. Each net with a pin
-# over the limit here gets a strong buffer beside its driver, which then drives the long
-# route; repair_design follows.
+# over the limit here is mended at its cause. Its loads across a macro from the driver
+# (both L-shaped paths through a macro) get a buffer of their own at their centre, so that
+# the long route carries one buffer pin; a net with no load across a macro gets a strong
+# buffer beside its driver, which then drives the route. A buffer beside a driver that is
+# itself a buffer does not help: on full run 06's first ECO it left a BUFx5's net, whose
+# 24 loads stood on both sides of the first parse-bank pair, 8 pins over at 355 ps.
+source [file join [file dirname [info script]] balance_gates.tcl]
 proc escaped_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -103,7 +108,10 @@ if {$with_cells} {
     error "eco: $slew_report lists $slew_pins pins over the slew limit, the timer counts [sta::max_slew_violation_count]"
   }
 }
-set slew_buffers 0
+set macros [macro_boxes $block]
+set dbu [$block getDbUnitsPerMicron]
+set far_buffers 0
+set driver_buffers 0
 foreach net_name [dict keys $slew_nets] {
   set net [get_nets [escaped_name $net_name]]
   set db_net [sta::sta_to_db_net $net]
@@ -112,14 +120,36 @@ foreach net_name [dict keys $slew_nets] {
     puts "eco: $net_name has a slew miss but no cell drives it; left to the report"
     continue
   }
-  lassign [[$driver getInst] getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_slew$slew_buffers -net_name eco_slew$slew_buffers
-  incr slew_buffers
+  lassign [$driver getAvgXY] ok dx dy
+  set far {}
+  set near 0
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {[across_macro $macros $dx $dy $x $y]} {
+      lappend far [list $iterm $x $y]
+    } else {
+      incr near
+    }
+  }
+  if {[llength $far] > 0 && $near > 0} {
+    lassign [load_centre $macros [lmap item $far {lindex $item 1}] [lmap item $far {lindex $item 2}]] cx cy
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap item $far {sta_pin [lindex $item 0]}] \
+      -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+      -buffer_name eco_far$far_buffers -net_name eco_far$far_buffers
+    incr far_buffers
+    puts "eco: $net_name: [llength $far] of its [expr {[llength $far] + $near}] loads across a macro get a buffer of their own"
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew$driver_buffers -net_name eco_slew$driver_buffers
+    incr driver_buffers
+  }
 }
-puts "eco: [dict size $slew_nets] nets with slew misses on the extracted parasitics, $slew_buffers driver buffers added"
+puts "eco: [dict size $slew_nets] nets with slew misses on the extracted parasitics: $far_buffers buffers for loads across a macro, $driver_buffers beside a driver"
 
 # Slew and capacitance first, on the extracted parasitics; the nets that repair changes get
 # wire-load estimates. Estimating from the global routes instead reroutes each changed net
