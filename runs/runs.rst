@@ -283,3 +283,23 @@ Areas are standard cells without macros, at the stage reached.
      -
      -
      - `clock-split-trials <clock-split-trials.rst>`_
+   * - full-06
+     - ``make signoff RECORD=1`` in a fresh clone, in three steps (155f0e1,
+       f3e69ab for the ECO on, 5261862 for sign-off); ``SIGNOFF PASS``
+     - +5.2 (SS, extracted)
+     - 0
+     - +23.4 (SS), +7.2 (FF)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,505
+     - `full-06 <full-06.rst>`_
+   * - full-06 first ECO (stopped)
+     - the ECO at 155f0e1 on full-06's routed database, stopped in its second
+       round
+     - +6.3 (SS, own extraction, after round 1)
+     -
+     - +11.2 (FF, own extraction, after round 1)
+     -
+     - 8 pins over the slew limit on one net
+     -
+     - `full-06 <full-06.rst>`_ (The first ECO)

@@ -8,27 +8,37 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-05.png" alt="Routed layout of release 1.1 (full run 05)" width="480">
+<img src="runs/images/full-06.png" alt="Routed layout of release 1.2 (full run 06)" width="480">
 
 ## Status
 
-The block is **not signed off**: sign-off reads `SIGNOFF OPEN` with three
-checks open on small misses: hold at FF on one scan hop (-0.098 ps), clock
-slew at TT on 16 pins and pin slew at SS on 4 pins; setup is met at every
-corner. Release 1.1 (below) is the hand-off of this database with these
-misses. The RTL is frozen (doc/integration.rst, RTL freeze) and the outline
-is fixed with it. The figures below come from full run 05
-(runs/full-05.rst): `make signoff RECORD=1` from a clean checkout of commit
-d0b91de, whose flow is that of the release commit. The misses are listed in
-`signoff/pending` with their figures and causes.
+Sign-off reads **`SIGNOFF PASS`** on full run 06 (runs/full-06.rst): every
+check of `signoff run signoff/ncm_engine.toml` passed, in the `func` and
+`shift` modes at SS, TT and FF, and `signoff/pending` is empty. Release 1.2
+(below) is the hand-off of this database. One target of the project's own
+scripts is still missed: the `core_clk` flop spread, 59.5 ps extracted
+against 50 ps (own clock check), so `make signoff` ends with `a part
+failed`. The IR drop with the macros' current spread, an estimate of the
+project's own, reads over 3% (a stated weakness). The RTL is frozen
+(doc/integration.rst, RTL freeze) and the outline is fixed with it.
 
-Closed since release 1.0 (full run 04 with the hold ECO): setup at SS
-(-143.4 to +9.4 ps), by holding the OUT reader's forwarding stream's slots
-and realigning logic east of the parse banks during placement
-(runs/realign-region-trials.rst), and the `mac_clk` flop spread (70.0 to
-27.1 ps), by placing the MAC reset synchronizer with its clock's registers.
-Open: hold at FF by 0.098 ps on one endpoint, clock slew at TT on 16 pins,
-pin slew at SS on 4 pins, and the `core_clk` flop spread (own check).
+Full run 06 was made with `make signoff RECORD=1` in a fresh clone with an
+empty build folder, in three steps on the same build folder: commit 155f0e1
+up to the ECO, then commit f3e69ab (a change to the ECO's slew step), whose
+content stamps reran the ECO stage and everything after it, then commit
+5261862 (the emptied pending list), which reran sign-off and the project's
+own scripts on the same final database. The flow files of the release commit
+are those of f3e69ab. A single clean run at the release commit has not been
+made.
+
+Closed since release 1.1 (full run 05): hold at FF (-0.098 to +7.2 ps),
+clock slew at TT (99.0 ps on 16 pins to 38.8 ps, none over) and pin slew at
+SS (4 pins to none). The registers that a clock buffer drives across a
+macro get a copy of the buffer at their centre, late gates and leaves hang
+higher on the tree, the scan chains are stitched one side of the macros at a
+time, the ECO buffers the loads across a macro of a net with an extracted
+slew miss, and the ECO repeats while a figure is missed
+(runs/clock-split-trials.rst). Setup stays met (+5.2 ps).
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
@@ -41,73 +51,57 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | **+9.4 ps, met** (+151.5 ps at TT, +190.5 ps at FF) | runs/full-05.rst |
-| Hold at SS, TT and FF | 0 ps | -0.098 ps at FF on 1 of 31,985 endpoints (a scan hop), +12.3 ps at TT, +23.2 ps at SS, both modes | runs/full-05.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | -6.1 ps after the tree's repair (estimate), +9.4 ps at global routing after repair | runs/full-05.rst |
-| Static IR drop per rail (sign-off) | at most 3% | 2.59% VDD, 2.66% VSS at 84.1 mW | runs/full-05.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.27% VDD, 4.32% VSS (2.70% / 2.80% with the macros tied, ngspice) | runs/full-05.rst (`make ir-screen`) |
-| Clock slew at TT | 60 ps | 99.0 ps, 16 of 15,291 pins over | runs/full-05.rst |
-| Port-register skew at SS | 45.5 ps | 35.9 ps on `core_clk`, 9.2 ps on `mac_clk` | runs/full-05.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | 71.9 ps on `core_clk`, **27.1 ps** on `mac_clk` (57.2 and 31.7 ps on the placement estimate) | runs/full-05.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +11.9 ps, 0 of 1,332 timed inputs below; 196 hold cells on those paths | runs/full-05.rst |
-| Pin slew at SS | 320 ps | 4 pins over, worst 340.7 ps (none at TT and FF) | runs/full-05.rst |
-| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-05.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-05.rst |
-| GDS above M7 | none | none (own check) | runs/full-05.rst |
-| SLVT share | at most 28% of cells | 6.2% of 90,395 routed cells | runs/full-05.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-05.rst |
-| Starting utilization | 56% | 56.32% at the floorplan, 62.90% final | runs/full-05.rst |
+| Setup at SS, routed and extracted | 0 ps | **+5.2 ps, met** (+135.0 ps at TT, +175.5 ps at FF) | runs/full-06.rst |
+| Hold at SS, TT and FF | 0 ps | **+23.4, +17.8, +7.2 ps, met**, both modes | runs/full-06.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | -2.3 ps after the tree's repair (estimate), +18.2 ps at global routing after repair | runs/full-06.rst |
+| Static IR drop per rail (sign-off) | at most 3% | 2.60% VDD, 2.63% VSS at 84.1 mW | runs/full-06.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.23% VDD, 4.28% VSS (2.71% / 2.77% with the macros tied, ngspice) | runs/full-06.rst (`make ir-screen`) |
+| Clock slew at TT | 60 ps | **38.8 ps**, 0 of 15,291 pins over | runs/full-06.rst |
+| Port-register skew at SS | 45.5 ps | 18.6 ps on `core_clk`, 8.8 ps on `mac_clk` | runs/full-06.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | 59.5 ps on `core_clk`, **19.9 ps** on `mac_clk` (33.7 and 23.3 ps on the placement estimate) | runs/full-06.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +12.4 ps, 0 of 1,332 timed inputs below; 202 hold cells on those paths | runs/full-06.rst |
+| Pin slew at SS | 320 ps | **0 pins over**, worst 297.9 ps | runs/full-06.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-06.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-06.rst |
+| GDS above M7 | none | none (own check) | runs/full-06.rst |
+| SLVT share | at most 28% of cells | 6.2% of 90,381 routed cells | runs/full-06.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-06.rst |
+| Starting utilization | 56% | 56.32% at the floorplan, 62.89% final | runs/full-06.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-05.rst |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-05.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-06.rst (synthesis log) |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-06.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/full-02.rst, `make ci` |
 
 The coverage and mutant figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in full run 05
+sign-off's `coverage` and `mutants` checks passed again in full run 06
 (99.81% lines, 99.165% branches, every mutant caught).
 
 Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- Hold at FF misses by 0.098 ps on one scan hop,
-  `u_out_reader.g_stream[0].g_slot[5].data[80]` into the scan input of
-  `data[92]`. Both registers hang on the slot-5 branch whose leaf buffer
-  stands west of the first parse bank while the registers lie in the channel
-  between the bank pairs. The ECO repaired hold to 12 ps on its own
-  extraction before its reroute; the new wires took this hop 0.1 ps under.
-- Clock slew: 16 clock pins read 64 to 99 ps at TT against 60. Each is a
-  leaf of a branch whose buffer stands at x 116 um, west of the first
-  parse-bank pair, with registers 40 um away in the channel between the
-  pairs: the `g_stream[0]` slot-5 and slot-7 branches and the `forward_next`
-  gate's branches. The tree builder's buffers are drawn to their loads but
-  cannot stand on the banks, and a branch with loads on both sides keeps one
-  buffer.
-- Pin slew: 4 pins at SS, 3 to 21 ps over 320 ps: three on stream 0's slot
-  registers and one logic input. The ECO repairs slew with a 20% margin on
-  estimated wires, which took full run 04's misses from 91 to 55 pins in a
-  trial and full run 05's from 19 (before the ECO) to 4, on the flow's own
-  extraction.
-- The flop spread misses the 50 ps target on `core_clk`: 71.9 ps extracted
-  at SS (57.2 ps on the tree estimate), down from 106.1 ps. Each of the
-  forwarding stream's slot gates drives 128 registers over the whole height
-  of its strip (2 to 99 um), so its branch is deep. `mac_clk` reads 27.1 ps.
-- Static IR drop: sign-off reads 2.66% on VSS, within 3%. With each upright
+- The flop spread misses the 50 ps target on `core_clk`: 59.5 ps extracted
+  at SS, down from 71.9 ps (release 1.1) and 106.1 ps (release 1.0). The
+  tree is balanced on the placement estimate, where it reads 33.7 ps; after
+  routing, the free-running leaves in the north and east come 22 ps earlier
+  than the estimate, while the late end agrees. `mac_clk` reads 19.9 ps.
+- The MAC reset synchronizer's two stages stand beside its output register,
+  but the inverter between them stayed 76 um away; the ECO buffers that net
+  (335 ps of slew before it). Sign-off's `crossings` check passes.
+- Static IR drop: sign-off reads 2.63% on VSS, within 3%. With each upright
   bank's current spread over its M4 stripes instead of tied to one node, the
-  drop reads 4.27% on VDD and 4.32% on VSS, in the channel between the
-  parse-bank pairs at the banks' north end (166.3, 86.1 um), 84 um from the
-  south edge (full run 05, runs/full-05.rst); the chip top inherits more than
-  sign-off's figure.
-- The ECO stage makes one round. A second round, tried by hand on full run
-  05's ECO result, met hold at every corner (+10.6 ps at FF) and left both
-  slew misses as they were (runs/full-05.rst); it is not yet a stage of the
-  flow.
+  drop reads 4.23% on VDD and 4.28% on VSS, in the channel between the parse-bank pairs at the
+  banks' north end (166.3, 86.1 um), 84 um from the south edge (full run 06,
+  runs/full-06.rst); the chip top inherits more than sign-off's figure.
+- Full run 06 reached its database in three steps on one build folder
+  (Status); a single clean run at the release commit has not been made.
 - The timing models that `make handoff` writes carry no derates. The least
-  port hold margin in the flat timer is 7.2 ps at FF, on `usb_out_tlast`
-  (release 1.0: 14.3 ps); doc/integration.rst gives the figures per corner.
+  port hold margin in the flat timer is 4.6 ps at FF, on the USB inputs
+  (release 1.1: 7.2 ps, release 1.0: 14.3 ps); doc/integration.rst gives the
+  figures per corner.
 - No bench reached the OUT walker's last row (0x1FF) until
   `tests/unit/run_out_walker.sh`. It checks every row that the walker reads
   against the rows of its reference walk, and it catches each of eight mutant
@@ -239,16 +233,31 @@ netlist and chain list, and the stack script. Each check is seen to fail on
 a spoiled copy. doc/integration.rst gives the pins, clocks, resets, port
 budgets, scan and supply, and which run made each figure.
 
-## Release 1.1
+## Release 1.2
+
+| Item | Value |
+|---|---|
+| Version | 1.2, **signed off** (`SIGNOFF PASS`) |
+| Database | full run 06: `make signoff RECORD=1` in a fresh clone, in three steps on one build folder at commits 155f0e1, f3e69ab and 5261862 (runs/full-06.rst, Status above) |
+| Release commit | tag `v1.2`, the commit that carries this section; between 5261862 and it only records, docs and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
+| Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
+| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-06.rst) |
+| Figures | `runs/signoff.csv`, written by full run 06's `--record` |
+
+Release 1.2 is handed over with `signoff/pending` empty. From the project's
+own checks, the `core_clk` flop spread reads 59.5 ps against 50 ps. The
+known weaknesses above apply to the release.
+
+## Release 1.1 (superseded by 1.2)
 
 | Item | Value |
 |---|---|
 | Version | 1.1, **not signed off** |
 | Database | full run 05: `make signoff RECORD=1` from a clean checkout of commit d0b91de (runs/full-05.rst) |
-| Release commit | tag `v1.1`, the commit that carries this section; between d0b91de and it only records, docs, `signoff/pending` and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
+| Release commit | tag `v1.1` (3aec942); between d0b91de and it only records, docs, `signoff/pending` and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
 | Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
 | Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-05.rst) |
-| Figures | `runs/signoff.csv`, written by full run 05's `--record` |
+| Figures | `runs/signoff.csv` held full run 05's figures, written by its `--record`; since release 1.2 it holds full run 06's |
 
 Release 1.1 is handed over with these misses, from `signoff/pending`:
 
@@ -261,7 +270,7 @@ Release 1.1 is handed over with these misses, from `signoff/pending`:
 and, from the project's own checks, the `core_clk` flop spread of 71.9 ps
 against 50 ps. The known weaknesses above apply to the release.
 
-## Release 1.0 (superseded by 1.1)
+## Release 1.0 (superseded by 1.1 and 1.2)
 
 | Item | Value |
 |---|---|
