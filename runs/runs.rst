@@ -303,3 +303,13 @@ Areas are standard cells without macros, at the stage reached.
      - 8 pins over the slew limit on one net
      -
      - `full-06 <full-06.rst>`_ (The first ECO)
+   * - full-07
+     - ``make signoff RECORD=1`` in one step from a fresh clone of 5261862 on
+       a new machine; ``SIGNOFF PASS``, every figure equal to full-06
+     - +5.2 (SS, extracted)
+     - 0
+     - +23.4 (SS), +7.2 (FF)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,505
+     - `full-07 <full-07.rst>`_

@@ -12,7 +12,7 @@ at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
 ## Status
 
-Sign-off reads **`SIGNOFF PASS`** on full run 06 (runs/full-06.rst): every
+Sign-off reads **`SIGNOFF PASS`** on full runs 06 and 07 (runs/full-06.rst, runs/full-07.rst): every
 check of `signoff run signoff/ncm_engine.toml` passed, in the `func` and
 `shift` modes at SS, TT and FF, and `signoff/pending` is empty. Release 1.2
 (below) is the hand-off of this database. One target of the project's own
@@ -27,9 +27,11 @@ empty build folder, in three steps on the same build folder: commit 155f0e1
 up to the ECO, then commit f3e69ab (a change to the ECO's slew step), whose
 content stamps reran the ECO stage and everything after it, then commit
 5261862 (the emptied pending list), which reran sign-off and the project's
-own scripts on the same final database. The flow files of the release commit
-are those of f3e69ab. A single clean run at the release commit has not been
-made.
+own scripts on the same final database. Full run 07 (runs/full-07.rst) then
+built the same result in one `make signoff RECORD=1` from a fresh clone of
+5261862 on a new machine: `SIGNOFF PASS`, every stage figure and every
+recorded figure equal to full run 06's, and the same layout picture. The
+flow files of the release commit are those of 5261862.
 
 Closed since release 1.1 (full run 05): hold at FF (-0.098 to +7.2 ps),
 clock slew at TT (99.0 ps on 16 pins to 38.8 ps, none over) and pin slew at
@@ -238,11 +240,11 @@ budgets, scan and supply, and which run made each figure.
 | Item | Value |
 |---|---|
 | Version | 1.2, **signed off** (`SIGNOFF PASS`) |
-| Database | full run 06: `make signoff RECORD=1` in a fresh clone, in three steps on one build folder at commits 155f0e1, f3e69ab and 5261862 (runs/full-06.rst, Status above) |
+| Database | full run 07: `make signoff RECORD=1` in one step from a fresh clone of 5261862 (runs/full-07.rst), equal in every figure to full run 06, which took three steps on one build folder (runs/full-06.rst, Status above) |
 | Release commit | tag `v1.2`, the commit that carries this section; between 5261862 and it only records, docs and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
 | Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
-| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-06.rst) |
-| Figures | `runs/signoff.csv`, written by full run 06's `--record` |
+| Hand-off views | `make handoff` on full run 06's database: every view written and every check passed (runs/full-06.rst); not rerun on full run 07's |
+| Figures | `runs/signoff.csv`, written by full run 06's `--record`, and the same line for line in full run 07 |
 
 Release 1.2 is handed over with `signoff/pending` empty. From the project's
 own checks, the `core_clk` flop spread reads 59.5 ps against 50 ps. The
