@@ -251,6 +251,48 @@ foreach item $regions {
 # register, and their leaf came 40 ps after the rest of the clock (70 ps of flop spread,
 # against 32 without them). The port's path into the first stage is bounded by a 900 ps
 # maximum delay that ignores clock latency, which a longer wire leaves met.
+# The single-input cells that a synchronizer register drives and that drive only the
+# synchronizer's registers: the inverters between its stages
+proc sync_between_cells {registers} {
+  set cells {}
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {$cell in $registers || $cell in $cells || ![$load isInputSignal]} {
+          continue
+        }
+        set inputs 0
+        set outputs {}
+        foreach pin [$cell getITerms] {
+          if {[$pin isInputSignal]} {
+            incr inputs
+          } elseif {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend outputs [$pin getNet]
+          }
+        }
+        if {$inputs != 1 || [llength $outputs] != 1} {
+          continue
+        }
+        set inside 1
+        foreach far [[lindex $outputs 0] getITerms] {
+          if {[$far isInputSignal] && [$far getInst] ni $registers} {
+            set inside 0
+          }
+        }
+        if {$inside} {
+          lappend cells $cell
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 foreach sync {u_core_rst_sync u_core_fifo_rst_sync u_mac_rst_sync u_mac_fifo_rst_sync} {
   set output [$block findInst "$sync.rst_out\$_DFF_P_"]
   if {$output eq "NULL"} {
@@ -266,6 +308,20 @@ foreach sync {u_core_rst_sync u_core_fifo_rst_sync u_mac_rst_sync u_mac_fifo_rst
     $flop setLocation $x $y
     puts [format "place: %s.%s moved %.1f um to its output register" $sync $stage \
             [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+  }
+  # Move the cells between the stages with them. The scan flops have only QN, so an
+  # inverter stands between each stage and the next register; in full run 06 the MAC
+  # reset's inverter between the stages stayed 76 um away, where the stages had been.
+  set registers {}
+  foreach stage {stage1 stage2} {
+    lappend registers [$block findInst "$sync.u_sync.$stage\$_DFF_P_"]
+  }
+  lappend registers $output
+  foreach cell [sync_between_cells $registers] {
+    lassign [$cell getLocation] old_x old_y
+    $cell setLocation $x $y
+    puts [format "place: %s: %s between its stages moved %.1f um to its output register" \
+            $sync [$cell getName] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
   }
 }
 
