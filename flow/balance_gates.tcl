@@ -1016,3 +1016,96 @@ proc rehang_late_leaves {port_name target tolerance reach early_limit} {
   puts "balance: $port_name: $moved late free-running leaves moved up the tree"
   return $moved
 }
+
+# Earliest and latest register clock arrival (ps, slow corner) of each leaf of a clock, and
+# of the whole clock: {latest {{buffer sinks earliest latest} ...}}
+proc leaf_spans {port_name} {
+  set spans {}
+  set latest -1e9
+  foreach leaf [clock_leaves $port_name] {
+    lassign $leaf buffer sinks
+    set arrivals [lmap iterm $sinks {sink_arrival $iterm}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    lappend spans [list $buffer $sinks $low $high]
+    set latest [expr {max($latest, $high)}]
+  }
+  return [list $latest $spans]
+}
+
+# Raise the leaves whose earliest register comes more than window (ps, slow corner) before
+# the clock's latest register, with delay cells ahead of the leaf buffer (ahead of its
+# registers alone where the buffer also drives buffers or gates), for the ECO stage on the
+# extracted parasitics. The tree is balanced on the placement estimate, and after routing
+# the free-running leaves in the north and east came 22 ps earlier than it while the late
+# end agreed: full run 06 read 59.5 ps of flop spread on core_clk, 33.7 ps on the estimate.
+# Only the leaves at the early end take cells, so that the ECO stays small. The nets that a
+# cell changes lose their extracted parasitics, so a round does not time the leaf again:
+# it adds the new cell's own delay to the leaf's extracted arrivals, and a leaf that is
+# still early takes another cell, up to rounds. Nothing is legalised here; the ECO
+# legalises the new cells with the rest. Returns the number of cells.
+proc raise_early_leaves {port_name window delay_cell rounds} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [leaf_spans $port_name] latest spans
+  set floor [expr {$latest - $window}]
+  set open {}
+  set earliest 1e9
+  set lows [dict create]
+  foreach span $spans {
+    lassign $span buffer sinks low high
+    set earliest [expr {min($earliest, $low)}]
+    dict set lows $buffer $low
+    if {$low < $floor && $high + 1.0 < $latest} {
+      lappend open [list $buffer $sinks $low $high]
+    }
+  }
+  puts [format "balance: %s: registers %.1f..%.1f ps (spread %.1f), %d of %d leaves start more than %.0f ps before the latest" \
+    $port_name $earliest $latest [expr {$latest - $earliest}] [llength $open] [llength $spans] $window]
+  set cells 0
+  for {set round 0} {$round < $rounds && [llength $open] > 0} {incr round} {
+    set still {}
+    foreach item $open {
+      lassign $item buffer sinks low high
+      set tag [regsub -all {[^A-Za-z0-9]+} [$buffer getName] _]
+      lassign [$buffer getLocation] x y
+      set mixed 0
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $sinks $iterm] < 0} {
+          set mixed 1
+          break
+        }
+      }
+      if {$mixed} {
+        set load_pins [lmap iterm $sinks {sta_pin $iterm}]
+      } else {
+        set load_pins [sta_pin [$buffer findITerm A]]
+      }
+      set name clkeco${round}_$tag
+      insert_buffer -buffer_cell $delay_cell -load_pins $load_pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name $name
+      incr cells
+      # The new cell drives the pins it was put ahead of (insert_buffer may number its name)
+      set first [expr {$mixed ? [lindex $sinks 0] : [$buffer findITerm A]}]
+      set driver [driver_of [$first getNet]]
+      if {$driver eq "" || ![string match clkeco* [[$driver getInst] getName]]} {
+        error "balance: no delay cell $name ahead of [$buffer getName]"
+      }
+      set cell [$driver getInst]
+      set delay [expr {[get_property [sta_pin [$cell findITerm Y]] arrival_max_rise] -
+                       [get_property [sta_pin [$cell findITerm A]] arrival_max_rise]}]
+      set low [expr {$low + $delay}]
+      set high [expr {$high + $delay}]
+      dict set lows $buffer $low
+      if {$low < $floor && $high + $delay < $latest} {
+        lappend still [list $buffer $sinks $low $high]
+      }
+    }
+    set open $still
+  }
+  set predicted_earliest [tcl::mathfunc::min {*}[dict values $lows]]
+  puts [format "balance: %s: %d delay cells at the early end; predicted registers %.1f..%.1f ps (spread %.1f), %d leaves still early" \
+    $port_name $cells $predicted_earliest $latest [expr {$latest - $predicted_earliest}] [llength $open]]
+  return $cells
+}

@@ -36,7 +36,24 @@ if {![regexp {^setup (\S+) hold (\S+) free_setup (\S+) free_hold (\S+) slew (\d+
   error "eco: unparsed summary from eco_time.tcl: $figures"
 }
 puts "eco: routed: func setup $setup ps, hold $hold ps; test controls free: setup $free_setup ps, hold $free_hold ps; $slews slew and $capacitances capacitance violations"
-if {$setup >= 0 && $hold >= 0 && $free_setup >= 0 && $free_hold >= 0 && $slews == 0 && $capacitances == 0} {
+
+# Flop spread of each clock on the extracted parasitics, memories left out (they are
+# clocked early on purpose). A clock whose registers spread over more than the window
+# takes delay cells at its early leaves below: the specification's target is 50 ps on
+# each clock (Clocking section), and the window leaves 5 ps for the ECO's reroute.
+source [file join [file dirname [info script]] balance_gates.tcl]
+set spread_window 45.0
+set spread_clocks {}
+foreach port_name {core_clk mac_clk} {
+  lassign [leaf_spans $port_name] latest spans
+  set earliest [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 2}]]
+  puts [format "eco: %s registers %.1f..%.1f ps, spread %.1f ps" $port_name $earliest $latest [expr {$latest - $earliest}]]
+  if {$latest - $earliest > $spread_window} {
+    lappend spread_clocks $port_name
+  }
+}
+if {$setup >= 0 && $hold >= 0 && $free_setup >= 0 && $free_hold >= 0 && $slews == 0 && $capacitances == 0 &&
+    [llength $spread_clocks] == 0} {
   puts "eco: nothing to repair"
   write_db $::env(OUTPUT)
   exit
@@ -78,7 +95,6 @@ global_route -start_incremental
 # buffer beside its driver, which then drives the route. A buffer beside a driver that is
 # itself a buffer does not help: on full run 06's first ECO it left a BUFx5's net, whose
 # 24 loads stood on both sides of the first parse-bank pair, 8 pins over at 355 ps.
-source [file join [file dirname [info script]] balance_gates.tcl]
 proc escaped_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -150,6 +166,14 @@ foreach net_name [dict keys $slew_nets] {
   }
 }
 puts "eco: [dict size $slew_nets] nets with slew misses on the extracted parasitics: $far_buffers buffers for loads across a macro, $driver_buffers beside a driver"
+
+# Early leaves of a clock whose registers spread over the window, one delay cell a round
+# and at most two
+if {$with_cells} {
+  foreach port_name $spread_clocks {
+    raise_early_leaves $port_name $spread_window BUFx2_ASAP7_75t_SL 2
+  }
+}
 
 # Slew and capacitance first, on the extracted parasitics; the nets that repair changes get
 # wire-load estimates. Estimating from the global routes instead reroutes each changed net
