@@ -185,9 +185,13 @@ session of its own (`flow/eco_time.tcl`, before and after). By default
 every route, and adds and resizes cells for hold, slew and capacitance and
 routes their nets again. `ECO_CELLS=0` makes the swaps alone, and
 `ECO_CELLS=1` also repairs setup by every cell move. A net with a pin over
-the slew limit on the extracted parasitics gets a strong buffer beside its
-driver before `repair_design`, which sizes by its own estimate of the wire
-and so misses routes that run round a macro. Before each incremental route
+the slew limit on the extracted parasitics gets, before `repair_design`
+(which sizes by its own estimate of the wire and so misses routes that run
+round a macro), a buffer of its own for its loads across a macro, or else a
+strong buffer beside its driver. A clock whose registers spread over 45 ps
+on the extracted parasitics gets delay cells ahead of the leaves at its
+early end, at most two a leaf, since the tree is balanced on the placement
+estimate and the routed wires move its early end. Before each incremental route
 the stage removes the wires of nets that meet a pin on a gcell edge, which
 stopped earlier cell ECOs (DRT-1231). The stage makes up to `ECO_ROUNDS`
 rounds (2 by default): a further round starts from the last round's
