@@ -225,7 +225,8 @@ the fix and the test or run that covers it.
        into 210 inputs; in runs/full-05.rst: worst +11.9 ps, none below 0,
        196 hold cells on the paths into 196 inputs; in runs/full-06.rst:
        worst +12.4 ps, none below 0, 202 hold cells on the paths into 202
-       inputs; met at FF in the functional mode
+       inputs; in runs/full-09.rst: worst +13.5 ps, none below 0, 189 hold
+       cells on the paths into 189 inputs; met at FF in the functional mode
    * - H
      - Sign-off ties all supply pins of a macro to one node, so an upright
        bank against an edge counts as drawing its current at that edge. Spread
@@ -243,5 +244,6 @@ the fix and the test or run that covers it.
        sign-off's 2.94% / 2.69%, and of full run 05's final layout
        (runs/full-05.rst): 4.27% / 4.32% against sign-off's 2.59% / 2.66%,
        and of full run 06's (runs/full-06.rst): 4.23% / 4.28% against
-       sign-off's 2.60% / 2.63%, stated as a weakness in the README and the integration notes. The
+       sign-off's 2.60% / 2.63%, and of full run 09's (runs/full-09.rst):
+       4.31% / 4.34% against sign-off's 2.64% / 2.68%, stated as a weakness in the README and the integration notes. The
        spread estimate of full run 03's final layout was not finished

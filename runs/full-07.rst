@@ -10,8 +10,9 @@ f3e69ab. This run builds everything from synthesis to sign-off at that
 commit in one make call. Commit fd15b6e, which follows it, changed only
 records and docs.
 
-The run began at 01:30 and shared the machine with the continuous
-integration run and, from 02:45, with full run 09 (8 threads each), so its
+The run began at 01:30 and shared the machine with a continuous
+integration run (4 threads), with full run 08 (6 threads, 01:54 to 02:45)
+and, from 02:45, with full run 09 (8 threads), so its
 stage times are longer than full run 06's: placement written at 01:49, the
 clock trees at 02:21, global routing at 02:29, detailed routing at 03:30
 (59.7 minutes, 14.7 GB at the peak), the ECO at 04:17, the final database

@@ -313,3 +313,37 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck, 92 of 459 windows)
      - 12,505
      - `full-07 <full-07.rst>`_
+   * - full-08 (stopped)
+     - ``make signoff RECORD=1`` from a fresh clone of 4c157a3 (the reset
+       synchronizer's cells between its stages moved with them), stopped in
+       the tree's repair when full-09 was started with the same change and
+       the ECO's early-leaf step
+     -
+     -
+     -
+     -
+     -
+     -
+     - `full-09 <full-09.rst>`_
+   * - full-09
+     - ``make signoff RECORD=1`` in one step from a fresh clone of d94c7af
+       (the reset synchronizer's cells placed with its stages, the ECO's
+       delay cells at the early clock leaves); ``SIGNOFF PASS`` and every
+       own script passing, ``core_clk`` flop spread 45.4 ps
+     - +13.8 (SS, extracted)
+     - 0
+     - +25.6 (SS), +10.5 (FF)
+     - 0
+     - 0 (router and deck, 92 of 459 windows)
+     - 12,619
+     - `full-09 <full-09.rst>`_
+   * - ECO trial on full-07 (stopped)
+     - the ECO of d94c7af on full-07's routed database, 3 threads, stopped in
+       its detailed route when the machine's memory ran out
+     - +6.7 (SS, extracted, before it)
+     -
+     - -12.0 (before it)
+     -
+     -
+     -
+     - `full-09 <full-09.rst>`_ (Notes)

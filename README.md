@@ -8,39 +8,34 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-06.png" alt="Routed layout of release 1.2 (full run 06)" width="480">
+<img src="runs/images/full-09.png" alt="Routed layout of release 1.3 (full run 09)" width="480">
 
 ## Status
 
-Sign-off reads **`SIGNOFF PASS`** on full runs 06 and 07 (runs/full-06.rst, runs/full-07.rst): every
+Sign-off reads **`SIGNOFF PASS`** on full run 09 (runs/full-09.rst), made
+with one `make signoff RECORD=1` from a fresh clone of commit d94c7af: every
 check of `signoff run signoff/ncm_engine.toml` passed, in the `func` and
-`shift` modes at SS, TT and FF, and `signoff/pending` is empty. Release 1.2
-(below) is the hand-off of this database. One target of the project's own
-scripts is still missed: the `core_clk` flop spread, 59.5 ps extracted
-against 50 ps (own clock check), so `make signoff` ends with `a part
-failed`. The IR drop with the macros' current spread, an estimate of the
-project's own, reads over 3% (a stated weakness). The RTL is frozen
-(doc/integration.rst, RTL freeze) and the outline is fixed with it.
+`shift` modes at SS, TT and FF, `signoff/pending` is empty, and every
+script of the project's own passed, the clock check's flop spread
+included. Release 1.3 (below) is the hand-off of this database; the flow,
+constraint and RTL files of the release commit are those of d94c7af. The
+IR drop with the macros' current spread, an estimate of the project's own,
+reads over 3% (a stated weakness). The RTL is frozen (doc/integration.rst,
+RTL freeze) and the outline is fixed with it.
 
-Full run 06 was made with `make signoff RECORD=1` in a fresh clone with an
-empty build folder, in three steps on the same build folder: commit 155f0e1
-up to the ECO, then commit f3e69ab (a change to the ECO's slew step), whose
-content stamps reran the ECO stage and everything after it, then commit
-5261862 (the emptied pending list), which reran sign-off and the project's
-own scripts on the same final database. Full run 07 (runs/full-07.rst) then
-built the same result in one `make signoff RECORD=1` from a fresh clone of
-5261862 on a new machine: `SIGNOFF PASS`, every stage figure and every
-recorded figure equal to full run 06's, and the same layout picture. The
-flow files of the release commit are those of 5261862.
+Closed since release 1.2 (full runs 06 and 07): the `core_clk` flop spread
+(59.5 to 45.4 ps against the 50 ps target). The tree is balanced on the
+placement estimate, and the routed clock wires bring its early end about
+20 ps earlier; the ECO stage now measures each clock's register spread on
+its extracted parasitics and puts a delay cell ahead of each leaf whose
+earliest register starts more than 45 ps before the latest. The cells
+between a reset synchronizer's stages now move with the stages, so the MAC
+reset's inverter no longer stands 76 um away. Setup rose to +13.8 ps and
+hold at FF to +10.5 ps.
 
-Closed since release 1.1 (full run 05): hold at FF (-0.098 to +7.2 ps),
-clock slew at TT (99.0 ps on 16 pins to 38.8 ps, none over) and pin slew at
-SS (4 pins to none). The registers that a clock buffer drives across a
-macro get a copy of the buffer at their centre, late gates and leaves hang
-higher on the tree, the scan chains are stitched one side of the macros at a
-time, the ECO buffers the loads across a macro of a net with an extracted
-slew miss, and the ECO repeats while a figure is missed
-(runs/clock-split-trials.rst). Setup stays met (+5.2 ps).
+Full run 07 (runs/full-07.rst) built release 1.2's flow in one clean run
+and repeated full run 06, which had taken three steps on one build folder,
+figure for figure.
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
@@ -53,56 +48,47 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | **+5.2 ps, met** (+135.0 ps at TT, +175.5 ps at FF) | runs/full-06.rst |
-| Hold at SS, TT and FF | 0 ps | **+23.4, +17.8, +7.2 ps, met**, both modes | runs/full-06.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | -2.3 ps after the tree's repair (estimate), +18.2 ps at global routing after repair | runs/full-06.rst |
-| Static IR drop per rail (sign-off) | at most 3% | 2.60% VDD, 2.63% VSS at 84.1 mW | runs/full-06.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.23% VDD, 4.28% VSS (2.71% / 2.77% with the macros tied, ngspice) | runs/full-06.rst (`make ir-screen`) |
-| Clock slew at TT | 60 ps | **38.8 ps**, 0 of 15,291 pins over | runs/full-06.rst |
-| Port-register skew at SS | 45.5 ps | 18.6 ps on `core_clk`, 8.8 ps on `mac_clk` | runs/full-06.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | 59.5 ps on `core_clk`, **19.9 ps** on `mac_clk` (33.7 and 23.3 ps on the placement estimate) | runs/full-06.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +12.4 ps, 0 of 1,332 timed inputs below; 202 hold cells on those paths | runs/full-06.rst |
-| Pin slew at SS | 320 ps | **0 pins over**, worst 297.9 ps | runs/full-06.rst |
-| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-06.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-06.rst |
-| GDS above M7 | none | none (own check) | runs/full-06.rst |
-| SLVT share | at most 28% of cells | 6.2% of 90,381 routed cells | runs/full-06.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-06.rst |
-| Starting utilization | 56% | 56.32% at the floorplan, 62.89% final | runs/full-06.rst |
+| Setup at SS, routed and extracted | 0 ps | **+13.8 ps, met** (+151.7 ps at TT, +192.7 ps at FF) | runs/full-09.rst |
+| Hold at SS, TT and FF | 0 ps | **+25.6, +18.5, +10.5 ps, met**, both modes | runs/full-09.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | -2.3 ps after the tree's repair (estimate), +12.6 ps at global routing after repair | runs/full-09.rst |
+| Static IR drop per rail (sign-off) | at most 3% | 2.64% VDD, 2.68% VSS at 84.5 mW | runs/full-09.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.31% VDD, 4.34% VSS (2.74% / 2.82% with the macros tied, ngspice) | runs/full-09.rst (`make ir-screen`) |
+| Clock slew at TT | 60 ps | **31.6 ps**, 0 of 15,291 pins over | runs/full-09.rst |
+| Port-register skew at SS | 45.5 ps | 10.4 ps on `core_clk`, 8.7 ps on `mac_clk` | runs/full-09.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | **45.4 ps** on `core_clk`, **21.1 ps** on `mac_clk` (33.7 and 23.3 ps on the placement estimate, 62.7 and 21.3 ps extracted before the ECO) | runs/full-09.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +13.5 ps, 0 of 1,332 timed inputs below; 189 hold cells on those paths | runs/full-09.rst |
+| Pin slew at SS | 320 ps | **0 pins over**, worst 312.5 ps | runs/full-09.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-09.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-09.rst |
+| GDS above M7 | none | none (own check) | runs/full-09.rst |
+| SLVT share | at most 28% of cells | 6.9% of 91,664 routed cells | runs/full-09.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-09.rst |
+| Starting utilization | 56% | 56.32% at the floorplan, 63.16% final | runs/full-09.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,407 at DESC_DEPTH 16 | runs/full-06.rst (synthesis log) |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-06.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,395 at DESC_DEPTH 16 (sign-off's count) | runs/full-09.rst (`runs/signoff.csv`) |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-09.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/full-02.rst, `make ci` |
 
 The coverage and mutant figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in full run 06
+sign-off's `coverage` and `mutants` checks passed again in full run 09
 (99.81% lines, 99.165% branches, every mutant caught).
 
 Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- The flop spread misses the 50 ps target on `core_clk`: 59.5 ps extracted
-  at SS, down from 71.9 ps (release 1.1) and 106.1 ps (release 1.0). The
-  tree is balanced on the placement estimate, where it reads 33.7 ps; after
-  routing, the free-running leaves in the north and east come 22 ps earlier
-  than the estimate, while the late end agrees. `mac_clk` reads 19.9 ps.
-- The MAC reset synchronizer's two stages stand beside its output register,
-  but the inverter between them stayed 76 um away; the ECO buffers that net
-  (335 ps of slew before it). Sign-off's `crossings` check passes.
-- Static IR drop: sign-off reads 2.63% on VSS, within 3%. With each upright
+- Static IR drop: sign-off reads 2.68% on VSS, within 3%. With each upright
   bank's current spread over its M4 stripes instead of tied to one node, the
-  drop reads 4.23% on VDD and 4.28% on VSS, in the channel between the parse-bank pairs at the
-  banks' north end (166.3, 86.1 um), 84 um from the south edge (full run 06,
-  runs/full-06.rst); the chip top inherits more than sign-off's figure.
-- Full run 06 reached its database in three steps on one build folder
-  (Status); a single clean run at the release commit has not been made.
+  drop reads 4.31% on VDD and 4.34% on VSS, in the channel between the
+  parse-bank pairs at the banks' north end (166.3, 86.1 um), 84 um from the
+  south edge (full run 09, runs/full-09.rst); the chip top inherits more
+  than sign-off's figure.
 - The timing models that `make handoff` writes carry no derates. The least
-  port hold margin in the flat timer is 4.6 ps at FF, on the USB inputs
-  (release 1.1: 7.2 ps, release 1.0: 14.3 ps); doc/integration.rst gives the
+  port hold margin in the flat timer is 10.2 ps at FF, on the USB inputs
+  (release 1.2: 4.6 ps, release 1.1: 7.2 ps); doc/integration.rst gives the
   figures per corner.
 - No bench reached the OUT walker's last row (0x1FF) until
   `tests/unit/run_out_walker.sh`. It checks every row that the walker reads
@@ -239,22 +225,36 @@ netlist and chain list, and the stack script. Each check is seen to fail on
 a spoiled copy. doc/integration.rst gives the pins, clocks, resets, port
 budgets, scan and supply, and which run made each figure.
 
-## Release 1.2
+## Release 1.3
+
+| Item | Value |
+|---|---|
+| Version | 1.3, **signed off** (`SIGNOFF PASS`), every own script passing |
+| Database | full run 09: `make signoff RECORD=1` in one step from a fresh clone of d94c7af (runs/full-09.rst) |
+| Release commit | tag `v1.3`, the commit that carries this section; between d94c7af and it only records, docs and `runs/signoff.csv` changed (through the merge commit f43020a), and no flow, constraint or RTL file |
+| Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; `make signoff` ended with exit status 0, every own script and simulation passing |
+| Hand-off views | `make handoff` (4 threads) on that database: every view written, every check passed and every bad input failed as intended (runs/full-09.rst) |
+| Figures | `runs/signoff.csv`, written by full run 09's `--record` |
+
+Release 1.3 is handed over with `signoff/pending` empty. The known
+weaknesses above apply to the release.
+
+## Release 1.2 (superseded by 1.3)
 
 | Item | Value |
 |---|---|
 | Version | 1.2, **signed off** (`SIGNOFF PASS`) |
-| Database | full run 07: `make signoff RECORD=1` in one step from a fresh clone of 5261862 (runs/full-07.rst), equal in every figure to full run 06, which took three steps on one build folder (runs/full-06.rst, Status above) |
-| Release commit | tag `v1.2`, the commit that carries this section; between 5261862 and it only records, docs and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
+| Database | full run 07: `make signoff RECORD=1` in one step from a fresh clone of 5261862 (runs/full-07.rst), equal in every figure to full run 06, which took three steps on one build folder (runs/full-06.rst) |
+| Release commit | tag `v1.2` (b979008); between 5261862 and it only records, docs and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
 | Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
 | Hand-off views | `make handoff` on full run 06's database: every view written and every check passed (runs/full-06.rst); not rerun on full run 07's |
-| Figures | `runs/signoff.csv`, written by full run 06's `--record`, and the same line for line in full run 07 |
+| Figures | `runs/signoff.csv` held full run 06's figures, written by its `--record`, the same line for line in full run 07; since release 1.3 it holds full run 09's |
 
 Release 1.2 is handed over with `signoff/pending` empty. From the project's
 own checks, the `core_clk` flop spread reads 59.5 ps against 50 ps. The
 known weaknesses above apply to the release.
 
-## Release 1.1 (superseded by 1.2)
+## Release 1.1 (superseded by 1.2 and 1.3)
 
 | Item | Value |
 |---|---|
@@ -263,7 +263,7 @@ known weaknesses above apply to the release.
 | Release commit | tag `v1.1` (3aec942); between d0b91de and it only records, docs, `signoff/pending` and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
 | Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
 | Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-05.rst) |
-| Figures | `runs/signoff.csv` held full run 05's figures, written by its `--record`; since release 1.2 it holds full run 06's |
+| Figures | `runs/signoff.csv` held full run 05's figures, written by its `--record`; release 1.2 replaced them with full run 06's |
 
 Release 1.1 is handed over with these misses, from `signoff/pending`:
 
@@ -276,7 +276,7 @@ Release 1.1 is handed over with these misses, from `signoff/pending`:
 and, from the project's own checks, the `core_clk` flop spread of 71.9 ps
 against 50 ps. The known weaknesses above apply to the release.
 
-## Release 1.0 (superseded by 1.1 and 1.2)
+## Release 1.0 (superseded by 1.1, 1.2 and 1.3)
 
 | Item | Value |
 |---|---|
