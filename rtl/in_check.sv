@@ -6,7 +6,6 @@ module in_check
   input  logic     clk,
   input  logic     rst,
   input  logic     test_en,
-  input  logic     verify_en,
 
   // beats from in_widen
   input  logic     in_valid,
@@ -90,7 +89,6 @@ module in_check
   logic        field_type0;
   logic        field_type1;
   logic [7:0]  field_version0;
-  logic        field_verify;
   logic        field_version_ok;
   logic        field_ihl_ok;
   logic        field_total_ok;
@@ -145,7 +143,6 @@ module in_check
   logic        third3;
   logic [31:0] header_pair3;
   logic [31:0] l4_pair3;
-  logic        verify3;
   logic        ipv4_3;
   logic        header_bad3;
   logic        l4_checked3;
@@ -170,7 +167,6 @@ module in_check
   /* verilator lint_off UNUSEDSIGNAL */
   in_beat_t    beat4;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        verify4;
   logic        ipv4_4;
   logic        header_bad4;
   logic        l4_checked4;
@@ -276,7 +272,6 @@ module in_check
       field_type0 <= 1'b0;
       field_type1 <= 1'b0;
       field_version0 <= '0;
-      field_verify <= 1'b0;
       field_version_ok <= 1'b0;
       field_ihl_ok <= 1'b0;
       field_total_ok <= 1'b0;
@@ -297,7 +292,6 @@ module in_check
         field_vlan <= vlan_now;
         field_type0 <= ({byte1[12], byte1[13]} == 16'h0800);
         field_version0 <= byte1[14];
-        field_verify <= verify_en;
         field_udp_zero <= 1'b0;
       end
       if (second1) begin
@@ -426,7 +420,6 @@ module in_check
     third3 <= third2;
     header_pair3 <= header_pair;
     l4_pair3 <= l4_pair;
-    verify3 <= field_verify;
     ipv4_3 <= is_ipv4;
     header_bad3 <= header_bad;
     l4_checked3 <= l4_checked;
@@ -474,7 +467,6 @@ module in_check
 
   always_ff @(posedge clk4) begin
     beat4 <= beat3;
-    verify4 <= verify3;
     ipv4_4 <= ipv4_3;
     header_bad4 <= header_bad3;
     l4_checked4 <= l4_checked3;
@@ -482,7 +474,7 @@ module in_check
   end
 
   // verdict on the last beat, from the complete sums
-  assign csum_bad = beat4.last & verify4 & ipv4_4 &
+  assign csum_bad = beat4.last & ipv4_4 &
                     (header_bad4 | ~sum_is_zero(header_acc[15:0], header_acc[31:16]) |
                      (l4_checked4 & ~udp_skip4 & ~sum_is_zero(l4_acc[15:0], l4_acc[31:16])));
 

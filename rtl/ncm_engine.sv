@@ -381,7 +381,7 @@ module ncm_engine
     .event_rx_frames (events.rx_frames)
   );
 
-  // verify checksums
+  // checksum verdict of each IPv4 frame
   logic     checked_valid;
   logic     checked_ready;
   in_beat_t checked_beat;
@@ -390,7 +390,6 @@ module ncm_engine
     .clk       (core_clk),
     .rst       (core_rst),
     .test_en   (scan_en),
-    .verify_en (settings.verify_en),
     .in_valid  (wide_valid),
     .in_ready  (wide_ready),
     .in_beat   (wide_beat),
