@@ -6,13 +6,14 @@ FINAL_DB         ?= $(PNR_DIR)/final.odb
 FINAL_GDS        ?= $(PNR_DIR)/final.gds
 OWN_FLOORPLAN_DB ?= $(FLOORPLAN_DB)
 OWN_SDC          ?= constraints/func.sdc
-OWN_CHECKS       := utilization slvt_share strap_share gds_layers clock_tree
+OWN_CHECKS       := utilization slvt_share strap_share grid_plan gds_layers clock_tree
 OWN_RUN          := bash scripts/own/run_check.sh
 
 # Command of each check, on its inputs
 own_utilization = env DB=$(1) FLOORPLAN_DB=$(2) $(RUN_OPENROAD) scripts/own/utilization.tcl
 own_slvt_share  = env DB=$(1) $(RUN_OPENROAD) scripts/own/slvt_share.tcl
 own_strap_share = env DB=$(1) $(RUN_OPENROAD) scripts/own/strap_share.tcl
+own_grid_plan   = env DB=$(1) $(RUN_OPENROAD) scripts/own/grid_plan.tcl
 own_clock_tree  = env DB=$(1) SDC=$(2) WORK_DIR=$(3) $(RUN_OPENROAD) scripts/own/clock_tree.tcl
 own_gds_layers  = $(PYTHON) scripts/own/gds_layers.py $(1) --top $(DESIGN) \
                     --stack-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
@@ -30,6 +31,9 @@ own-slvt_share: $(PLATFORM_DONE)
 
 own-strap_share: $(PLATFORM_DONE)
 	@$(OWN_RUN) strap_share $(OWN_DIR)/strap_share.txt $(call own_strap_share,$(FINAL_DB))
+
+own-grid_plan: $(PLATFORM_DONE)
+	@$(OWN_RUN) grid_plan $(OWN_DIR)/grid_plan.txt $(call own_grid_plan,$(FINAL_DB))
 
 own-gds_layers: $(PLATFORM_DONE)
 	@$(OWN_RUN) gds_layers $(OWN_DIR)/gds_layers.txt $(call own_gds_layers,$(FINAL_GDS))
@@ -82,6 +86,10 @@ own-checks-bad: own-bad-inputs
 	  $(call own_strap_share,$(OWN_BAD)/m7_straps.odb) || status=1; \
 	$(OWN_RUN) --expect-fail 'M6 [0-9.]+% is over 25%' strap_share $(OWN_BAD)/strap_share_m6.txt \
 	  $(call own_strap_share,$(OWN_BAD)/m6_straps.odb) || status=1; \
+	$(OWN_RUN) --expect-fail 'VDD M6 supply metal over the logic' grid_plan $(OWN_BAD)/grid_plan_m6.txt \
+	  $(call own_grid_plan,$(OWN_BAD)/m6_straps.odb) || status=1; \
+	$(OWN_RUN) --expect-fail 'M7 straps at [0-9]+ edges, plan [0-9]+ at other' grid_plan $(OWN_BAD)/grid_plan_m7.txt \
+	  $(call own_grid_plan,$(OWN_BAD)/m7_straps.odb) || status=1; \
 	$(OWN_RUN) --expect-fail '80/0 \(M8\): 1\)' gds_layers $(OWN_BAD)/gds_layers_m8.txt \
 	  $(call own_gds_layers,$(OWN_BAD)/m8.gds) || status=1; \
 	$(OWN_RUN) --expect-fail '96/0 \(Pad\): [0-9]+\)' gds_layers $(OWN_BAD)/gds_layers_pad_in_cell.txt \

@@ -34,7 +34,7 @@ floorplan: $(FLOORPLAN_DB)
 
 # Power grid
 $(STAMPS)/pdn.md5: FORCE
-	$(call content_stamp,flow/pdn.tcl flow/straps.tcl,)
+	$(call content_stamp,flow/pdn.tcl flow/straps.tcl flow/grid_plan.tcl,)
 
 $(PDN_DB): $(STAMPS)/pdn.md5 $(FLOORPLAN_DB)
 	INPUT=$(FLOORPLAN_DB) OUTPUT=$@ $(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/pdn.log
