@@ -786,11 +786,12 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 and M2 rails on every row. Vertical M7 straps cross the rails
-and join them through single-cut via stacks, and horizontal M6 straps tie the
-M7 straps together. VDD and VSS straps are paired, and together they take at
-most 25% of the tracks on M6 and on M7. The block's supply pins are the M7
-strap ends at the north and south edges only, and sign-off feeds the grid
-where the chip top does.
+and join them through single-cut via stacks, and the logic draws through the
+straps above it. Over the macros, M6 straps join the macro grid to the M7
+straps. VDD and VSS straps are paired, and together they take at most 25% of
+the tracks on M6 and on M7. The block's supply pins are the M7 strap ends at
+the north and south edges only, and sign-off feeds the grid where the chip
+top does.
 
 The strap width follows from the track share. M6 and M7 metal is at most
 0.544 um wide and needs 0.072 um of spacing beside wide metal, so a strap
@@ -836,10 +837,13 @@ in the runs. Sign-off's figure decides sign-off. Where the spread estimate is
 over 3%, the drop that the chip top inherits is stated as a weakness.
 
 Over each macro, M5 stripes cross its M4 supply pins, and M6 straps join
-them to the M7 straps, with via arrays at every crossing. M5 carries no strap
-over the logic, where the M1 and M2 rails join the M7 straps through the via
-stacks. Any M6 strap over the logic lies on a rail of its own net and on the
-M6 track grid, so that it covers no via stack of the other net.
+them to the M7 straps, with via arrays at every crossing. An M6 strap may run
+up to 1 um past the macro's edge to reach an M7 strap there. Over the logic,
+M3 to M6 carry no supply metal other than the pads of the via stacks, so the
+MAC-side logic in the east strip draws through its own M7 straps, and M6 is
+left to signals. The power-grid stage compares the grid with this plan (the
+strap pairs at their planned edges over the full height, and no M3 to M6
+supply metal over the logic) and fails on any difference.
 
 The via stacks leave pads on M3 to M6 at each rail under a strap. Where the
 128-bit buses run, these pads cost horizontal routing. The stacks are
