@@ -15,6 +15,12 @@ only on the last beat of a packet. Byte 0 of a beat is ``tdata[7:0]``, and
 multi-byte fields are little-endian. Every output is driven by a flop and every
 input goes to a flop, so no combinational path crosses the block.
 
+At the rated clocks, ``mac_tx_tvalid`` stays 1 from a frame's first beat to
+its last. It also did so at 1:1, with ``core_clk`` at 0.5 ns and with
+``mac_clk`` at 9 ns. When ``mac_clk`` runs faster than ``core_clk`` (0.853 ns
+against 0.909 ns, for example), ``mac_tx`` frames have gaps, which many MAC
+transmit interfaces take as an underrun (runs/bench-port-figures.rst).
+
 .. list-table::
    :header-rows: 1
 
@@ -47,7 +53,8 @@ input goes to a flop, so no combinational path crosses the block.
      - 1 each
      - in
      - core_clk
-     - ``tuser`` on the first beat marks a configuration packet
+     - ``tuser`` on the first beat marks a configuration packet, and is
+       ignored on other beats
    * - ``usb_out_tready``
      - 1
      - out
@@ -62,7 +69,8 @@ input goes to a flop, so no combinational path crosses the block.
      - 1 each
      - in
      - mac_clk
-     - ``tuser`` on the last beat marks a frame that the MAC found bad
+     - ``tuser`` on the last beat marks a frame that the MAC found bad, and
+       is ignored on other beats
    * - ``mac_rx_tready``
      - 1
      - out
@@ -204,7 +212,10 @@ A block closes at the first of these events, between datagrams:
 - The idle timeout. It expires when the block holds at least one datagram,
   no frame is being written into it, and ``timeout`` x 16 core_clk cycles
   have passed since its last datagram was committed. A timeout of 0 disables
-  this rule.
+  this rule. The commit is not seen at the ports. At the rated clocks, with
+  ``usb_in_tready`` at 1, the block's first beat is accepted 39.5 to 41.4
+  core_clk periods beyond ``timeout`` x 16 after ``mac_rx`` accepts the last
+  word of its last frame (runs/bench-port-figures.rst).
 - A flush command, once no frame is being written into the block.
 
 An empty block is never sent. The settings that a block uses (format,
@@ -242,7 +253,8 @@ flushed are lost without a count.
 A flush command that arrives while a frame is being written into an empty
 block closes that block after the frame, as a block of one datagram. If that
 frame is dropped instead, the block stays empty and the command is
-discarded.
+discarded. A flush command that finds the open block empty and no frame
+being written is discarded too, so it never closes a later frame's block.
 
 Checksum rules
 --------------
@@ -260,6 +272,10 @@ checked nor filled.
   IPv4 total length (Ethernet padding) are ignored.
 - A fragment (MF set or a non-zero fragment offset) has only its header
   checksum checked or filled.
+- In verify, a checksum passes when the one's complement sum of the bytes
+  that it covers, its field included, is 0xFFFF. A field of 0xFFFF thus
+  passes where 0 is computed, and a TCP or UDP payload too short to hold its
+  field (under 18 or 8 bytes) is summed the same way and normally fails.
 - In verify, a UDP checksum of 0 means none and passes.
 - In fill, the engine replaces the header checksum, and for TCP and UDP the
   L4 checksum, with the computed values. A UDP result of 0 is sent as 0xFFFF.
@@ -270,8 +286,9 @@ Configuration packet
 --------------------
 
 A configuration packet is an OUT packet whose first beat has
-``usb_out_tuser`` at 1. Only its first beat is read, and it takes effect when
-its last beat is accepted. Its bytes are:
+``usb_out_tuser`` at 1. Only its first beat is read. It takes effect when its
+last beat is accepted, or, while a response is still waiting to be sent, when
+that response has started. Its bytes are:
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +305,8 @@ its last beat is accepted. Its bytes are:
      - returned in the response packet
    * - 2
      - flags
-     - bit 0 format (0 NTB16, 1 NTB32), bit 1 verify, bit 2 drop, bit 3 fill
+     - bit 0 format (0 NTB16, 1 NTB32), bit 1 verify, bit 2 drop, bit 3 fill.
+       Bits 7:4 are ignored and read as 0 in a response.
    * - 3
      - divisor
      - log2 of the divisor, 0 to 6 (1 to 64 bytes). Larger values give 6.
@@ -331,9 +349,10 @@ its last beat is accepted. Its bytes are:
 
 The settings apply to every OUT block that follows the configuration packet
 on the stream, and to every IN block whose first datagram starts after the
-packet has taken effect. A configuration packet whose last beat arrives
-while a response is still waiting to be sent is held (``usb_out_tready`` is
-0) until that response has started.
+packet has taken effect. A configuration packet that waits for a response
+stays in the two port registers, so ``usb_out_tready`` falls after at most
+two beats behind the request, and an IN frame that arrives meanwhile goes
+into a block with the old settings. Every request is answered in order.
 
 Response packet
 ---------------
@@ -374,7 +393,7 @@ counter 0 at bytes 0 to 3 of beat 1.
      - datagrams committed to IN blocks
    * - 2
      - ``in_blocks``
-     - IN blocks queued for ``usb_in``, so every block ahead of a response
+     - IN blocks started on ``usb_in``, so every block ahead of a response
        on the stream is included in it
    * - 3
      - ``in_drop_mac``
@@ -420,8 +439,10 @@ queued from it have been sent:
 - The NTH signature and header length match the format in force for the
   block.
 - The block length is at least the header length, at most 8,192, and at most
-  the packet's length. A longer packet is cut at 8,192 bytes, its rest is
-  discarded up to ``tlast``, and the block is abandoned.
+  the packet's length. A block length of 0, which USB CDC-NCM 1.0 allows for
+  a block ended by a short packet, is not supported. A longer packet is cut
+  at 8,192 bytes, its rest is discarded up to ``tlast``, and the block is
+  abandoned.
 - Each NDP index is a multiple of 4, at least the header length, and the NDP
   lies inside the block. Its signature matches the format. Its length is at
   least 16 (NDP16) or 32 (NDP32) and a multiple of 4 (NDP16) or 8 (NDP32).
