@@ -122,8 +122,10 @@ Landing
 
 ``out_land`` writes an OUT packet into the free half of the parse buffer at
 one beat per cycle and checks the NTH as the first beat arrives. While neither
-half is free, ``usb_out_tready`` is 0. A configuration packet goes to
-``ctl_regs`` and does not enter the buffer.
+half is free, the two port registers take the next block's first two beats,
+``usb_out_tready`` then falls to 0, and nothing is written until a half is
+freed. A configuration packet goes to ``ctl_regs`` and does not enter the
+buffer, and one that is ahead of the waiting block is not held.
 
 NDP walk
 ~~~~~~~~
@@ -516,6 +518,15 @@ shift mode, with both clocks at 10 ns, 240 ns are applied against 170 ns
 needed. Any pulse of that length is also longer than one period of either
 clock, and no synchronizer can miss it.
 
+The rates and the bench figures are specified at the functional clocks, but
+the function was checked over a wider range. The top-level testbench passes
+every run, resets included, at 1:1 (both clocks at 0.909, 2.56 and 10 ns),
+with ``core_clk`` at 0.5 ns, with ``mac_clk`` at 9 ns, and with ``mac_clk`` at
+0.853 ns against 0.909 ns. With ``core_clk`` at 2.5 and 5 ns against
+``mac_clk`` at 1 ns, every run passes but the core reset run, whose window for
+the abort beat (64 mac_clk cycles) is shorter than the reset itself
+(runs/bench-port-figures.rst).
+
 Verification of resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -638,15 +649,26 @@ workload of the top-level bench must show the following figures.
      - Meaning
      - Target
    * - ``rx_stall_cycles``
-     - cycles in which ``mac_rx`` is stalled while ``usb_in_tready`` is 1
+     - cycles in which ``mac_rx`` is stalled while ``usb_in_tready`` is 1, on
+       frames of 60 to 1,503 bytes at line rate, with the settings after reset
+       but fill on and remainder 2, and ``usb_in_tready`` at 1 in 95% of cycles
      - 0
    * - ``tx_idle_cycles``
-     - idle ``mac_tx`` cycles while OUT blocks wait, with fill on and
-       minimum-size frames
+     - idle ``mac_tx`` cycles while OUT blocks wait, with fill on, on 7 blocks
+       of 118 TCP acknowledgements of 60 bytes
      - 0
    * - ``usb_in_gap_cycles``
      - cycles without a beat inside a block on ``usb_in``
      - 0
+
+Blocks of one datagram can miss these targets (runs/bench-port-figures.rst).
+With fill on, blocks of one 60-byte datagram offered back to back and
+``mac_tx_tready`` at 1, the OUT path takes about 23 core_clk cycles a block
+against the 22.5 in which ``mac_tx`` sends the frame, and ``mac_tx`` is idle
+39 cycles in 1,959. With two datagrams a block, or with fill off, it is never
+idle. With a datagram limit of 1 and 14-byte frames every two mac_clk cycles,
+``mac_rx`` is stalled 981 mac_clk cycles in 600 frames, at ``DESC_DEPTH`` 16
+and 30 alike, and with 60-byte frames it is never stalled.
 
 Descriptor queues
 -----------------
