@@ -120,6 +120,11 @@ at the functional clocks, 240 ns in scan shift). The *NCM engine
 specification*, section Resets, derives this length. Either reset also
 empties both FIFOs.
 
+Function and rates are specified at the functional clocks. The other clock
+pairs at which the top-level testbench passes are listed in the *NCM engine
+specification*, section Minimum length. When ``mac_clk`` runs faster than
+``core_clk``, ``mac_tx`` frames have gaps inside them.
+
 The chip must meet two requirements, without which a reset of one domain
 leaves a stream without a packet boundary:
 

@@ -56,7 +56,7 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 | Clock slew at TT | 60 ps | **31.6 ps**, 0 of 15,291 pins over | runs/full-09.rst |
 | Port-register skew at SS | 45.5 ps | 10.4 ps on `core_clk`, 8.7 ps on `mac_clk` | runs/full-09.rst |
 | Clock spread over the flops at SS, extracted | 50 ps on each clock | **45.4 ps** on `core_clk`, **21.1 ps** on `mac_clk` (33.7 and 23.3 ps on the placement estimate, 62.7 and 21.3 ps extracted before the ECO) | runs/full-09.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +13.5 ps, 0 of 1,332 timed inputs below; 189 hold cells on those paths | runs/full-09.rst |
+| Hold at the SRAM inputs at FF | 0 ps | +13.5 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 189 hold cells on those paths | runs/full-09.rst |
 | Pin slew at SS | 320 ps | **0 pins over**, worst 312.5 ps | runs/full-09.rst |
 | Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-09.rst |
 | RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-09.rst |
@@ -107,7 +107,9 @@ Known weaknesses:
   timing rests on sign-off's shift mode.
 - The IN input waits for the draining half when frames arrive at the full
   core rate (2.9 bubbles a datagram in the unit bench). At the real port rate
-  the workload shows no stall.
+  the workload shows no stall, but with a datagram limit of 1, back-to-back
+  14-byte frames stall `mac_rx` 981 `mac_clk` cycles in 600 frames
+  (runs/bench-port-figures.rst).
 
 ## Tools
 
