@@ -7,7 +7,9 @@ the ports: how many ``usb_out`` beats the port registers take before
 ``mac_rx`` stalls with a datagram limit of 1, the idle timeout measured from
 ``mac_rx`` to ``usb_in``, and the clock periods at which the engine works.
 This record gives the runs that measured them, on the RTL of commit 9d82f5e
-with ``DESC_DEPTH`` 16 unless stated.
+with ``DESC_DEPTH`` 16 unless stated. A second run on the RTL of 4270ce1,
+whose ``in_check`` computes its verdict whatever the verify setting, read
+every figure below again unchanged.
 
 ``tests/ports/run.sh`` makes both parts. ``ratios`` runs every entry of
 ``tb/runs.json`` of the top-level testbench at nine pairs of clock periods
