@@ -144,6 +144,7 @@ with a line `ci: N passed, N failed`.
 | `tb/` | self-checking top-level testbench |
 | `tests/unit/`, `tests/reset_x/` | unit benches and the four-state reset simulation |
 | `tests/scan_shift/` | scan shift simulation through every chain of the gate-level netlist |
+| `tests/ports/` | port measurements behind the interface's figures (outside CI, runs/bench-port-figures.rst) |
 | `scripts/own/`, `flow/checks.mk` | the project's own layout checks |
 | `tests/cases/` | generated test inputs and expected blocks (`model/make_cases.py`) |
 | `model/` | Python reference model of IN packing and OUT parsing |
@@ -201,6 +202,7 @@ cover what the command does not measure:
 | `make own-checks`: utilization | 56% at the floorplan, the final figure reported |
 | `make own-checks`: SLVT share | at most 28% of cells |
 | `make own-checks`: strap share | at most 25% of the tracks on M6 and on M7 |
+| `make own-checks`: grid plan | the M7 strap pairs at their planned edges over the full height, no M3 to M6 supply metal over the logic (also checked by the power-grid stage) |
 | `make own-checks`: GDS layers | no shape above M7 or on a layer outside the seven-metal map |
 | `make own-checks`: clock tree | flop spread at most 50 ps on each clock; insertion delay and skew overall and at the port registers reported |
 | `tests/scan_shift/run.sh` | a pattern shifted through each of the 16 chains comes out unchanged |
