@@ -286,6 +286,13 @@ module ncm_engine_tb;
 
   settings_t in_settings;
   settings_t stream_settings;
+
+  // IN block that the model fills, with its copy of the settings
+  settings_t block_copy;
+  bit block_open;
+  int block_count;
+  int block_end;
+  packet_c block_last_frame;
   packet_c dyn_in[$];
   packet_c dyn_tx[$];
   int dyn_sequence;
@@ -426,7 +433,10 @@ module ncm_engine_tb;
         in_settings.timeout = {packet.data[9], packet.data[8]};
         in_settings = clamp_settings(in_settings);
       end
-      if (command & 4) last_flush_time = $realtime;
+      if (command & 4) begin
+        last_flush_time = $realtime;
+        block_open = 0;
+      end
       if (command & 2) expected_tags.push_back(packet.data[1]);
     end else begin
       blocks_out++;
@@ -613,7 +623,10 @@ module ncm_engine_tb;
       if (handshake) begin
         last_activity = $realtime;
         if (!mac_rst_n || !core_rst_n) mac_rx_taken_in_reset++;
-        if (mac_rx_position == 0) mac_rx_frame.first_time = $realtime;
+        if (mac_rx_position == 0) begin
+          mac_rx_frame.first_time = $realtime;
+          if (mac_rx_frame.modeled) judge_frame(mac_rx_frame);
+        end
         mac_rx_position += 8;
         mac_rx_last_time = $realtime;
         if (mac_rx_position >= mac_rx_frame.data.size()) begin
@@ -858,6 +871,7 @@ module ncm_engine_tb;
     int difference;
     int end_offset;
     int position;
+    settings_t copy;
     if (seen.size() < 16) begin
       fail($sformatf("usb_in: block of %0d bytes", seen.size()));
       return;
@@ -867,10 +881,6 @@ module ncm_engine_tb;
     else if (signature == NTH32_SIGNATURE) ntb32 = 1;
     else begin
       fail($sformatf("usb_in: block signature %08h", signature));
-      return;
-    end
-    if (ntb32 != in_settings.ntb32) begin
-      fail($sformatf("usb_in: block in NTB%0d, settings say NTB%0d", ntb32 ? 32 : 16, in_settings.ntb32 ? 32 : 16));
       return;
     end
     ndp_index = ntb32 ? int'(get32(seen, 12)) : get16(seen, 10);
@@ -912,8 +922,15 @@ module ncm_engine_tb;
         return;
       end
     end
+    // the first datagram's copy holds for the whole block
+    copy = matched[0].block_copy;
+    if (ntb32 != copy.ntb32) begin
+      fail($sformatf("usb_in: block %0d in NTB%0d, its settings copy says NTB%0d", dyn_sequence, ntb32 ? 32 : 16, copy.ntb32 ? 32 : 16));
+      return;
+    end
+
     // every byte against the layout rules
-    expected = build_in_block(matched, in_settings, dyn_sequence);
+    expected = build_in_block(matched, copy, dyn_sequence);
     difference = first_difference(seen, expected);
     if (difference >= 0) begin
       fail($sformatf("usb_in: block %0d (%0d bytes, %0d datagrams, expected %0d bytes) differs at byte %0d%s", dyn_sequence,
@@ -926,17 +943,17 @@ module ncm_engine_tb;
     position = header_length(ntb32);
     foreach (matched[number]) begin
       bit forced;
-      position = align_offset(position, in_settings) + matched[number].data.size();
+      position = align_offset(position, copy) + matched[number].data.size();
       end_offset = position;
-      forced = number + 1 >= in_settings.limit || room_closes(end_offset, number + 1, in_settings);
+      forced = number + 1 >= copy.limit || room_closes(end_offset, number + 1, copy);
       if (forced && number + 1 < count) begin
         fail($sformatf("usb_in: block %0d holds %0d datagrams, but should have closed after %0d", dyn_sequence, count, number + 1));
         return;
       end
       if (!forced && number + 1 == count) begin
         bit flushed = last_flush_time >= matched[0].first_time;
-        bit timed_out = in_settings.timeout != 0 &&
-                        usb_in_start_time - matched[number].last_time >= in_settings.timeout * 16 * core_period;
+        bit timed_out = copy.timeout != 0 &&
+                        usb_in_start_time - matched[number].last_time >= copy.timeout * 16 * core_period;
         if (!flushed && !timed_out) begin
           fail($sformatf("usb_in: block %0d closed after %0d datagrams without a rule (%0.1f ns after its last frame)",
                          dyn_sequence, count, usb_in_start_time - matched[number].last_time));
@@ -1034,20 +1051,65 @@ module ncm_engine_tb;
   // ---------------------------------------------------------------------------
   // Traffic for the timed tests
 
-  // Sends a pool frame on mac_rx and records what the engine must do with it
+  // Sends a pool frame on mac_rx
   function automatic void send_rx(int number, bit mac_error = 0);
-    packet_c frame = pool_frame(number, 0);
+    send_rx_frame(pool_frame(number, 0), pool_verify_ok(number), mac_error);
+  endfunction
+
+  // Sends a frame on mac_rx and notes its fault; judge_frame applies the block copy
+  function automatic void send_rx_frame(packet_c frame, bit verify_ok, bit mac_error = 0);
     int length = frame.data.size();
     stamp(frame, frame);
     frame.user = mac_error;
-    if (mac_error) known_drop_mac++;
-    else if (length < MIN_FRAME || length > MAX_FRAME) known_drop_length++;
-    else if (in_settings.verify && !pool_verify_ok(number)) begin
-      known_csum_errors++;
-      if (in_settings.drop) known_csum_dropped++;
-      else dyn_in.push_back(frame);
-    end else dyn_in.push_back(frame);
+    frame.modeled = 1;
+    if (mac_error) frame.fault = FRAME_MAC_ERROR;
+    else if (length < MIN_FRAME || length > MAX_FRAME) frame.fault = FRAME_LENGTH;
+    else if (!verify_ok) frame.fault = FRAME_CSUM_BAD;
+    else frame.fault = FRAME_PLACED;
+    if (frame.fault == FRAME_PLACED || frame.fault == FRAME_CSUM_BAD) dyn_in.push_back(frame);
     mac_rx_queue.push_back(frame);
+  endfunction
+
+  // Judges a frame at its first beat by the settings copy of the block that it
+  // lands in. A block with no datagram yet copies the settings in force, so a
+  // block whose first frame is dropped takes a new copy at the next frame.
+  function automatic void judge_frame(packet_c frame);
+    if (block_open && block_copy.timeout != 0 && block_last_frame != null &&
+        frame.first_time - block_last_frame.last_time >= block_copy.timeout * 16 * core_period) block_open = 0;
+    if (!block_open) begin
+      block_copy = in_settings;
+      block_count = 0;
+      block_end = header_length(in_settings.ntb32);
+    end
+    frame.block_copy = block_copy;
+
+    // drops and counts
+    case (frame.fault)
+      FRAME_MAC_ERROR: begin
+        known_drop_mac++;
+        return;
+      end
+      FRAME_LENGTH: begin
+        known_drop_length++;
+        return;
+      end
+      FRAME_CSUM_BAD: begin
+        if (block_copy.verify) known_csum_errors++;
+        if (block_copy.verify && block_copy.drop) begin
+          known_csum_dropped++;
+          dyn_in = dyn_in.find with (item != frame);
+          return;
+        end
+      end
+      default: ;
+    endcase
+
+    // commit, then close by room or limit
+    block_open = 1;
+    block_count++;
+    block_end = align_offset(block_end, block_copy) + frame.data.size();
+    block_last_frame = frame;
+    if (block_count >= block_copy.limit || room_closes(block_end, block_count, block_copy)) block_open = 0;
   endfunction
 
   // Queues an OUT block of pool frames and its expected frames
@@ -1189,6 +1251,7 @@ module ncm_engine_tb;
       clear_accounting();
       in_settings = default_settings();
       stream_settings = default_settings();
+      block_open = 0;
       dyn_sequence = 0;
       expected_tags.delete();
     end
@@ -1348,6 +1411,7 @@ module ncm_engine_tb;
     expected_tags.delete();
     in_settings = default_settings();
     stream_settings = default_settings();
+    block_open = 0;
   endtask
 
   // Checks the counters at a quiet moment
@@ -1889,6 +1953,8 @@ module ncm_engine_tb;
     set_throttle(100, 100, 100, 100);
     in_settings = default_settings();
     stream_settings = default_settings();
+    block_open = 0;
+    block_last_frame = null;
     foreach (pool_index[index]) pool_index[index] = 32'hFFFFFFFF;
     $readmemh("tests/cases/pool.index.hex", pool_index);
     $readmemh("tests/cases/pool.data.hex", pool_data);

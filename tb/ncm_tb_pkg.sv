@@ -26,6 +26,12 @@ package ncm_tb_pkg;
 
   typedef byte unsigned bytes_t[$];
 
+  // what the IN path must do with a frame, before the block copy is applied
+  localparam int FRAME_PLACED = 0;
+  localparam int FRAME_MAC_ERROR = 1;
+  localparam int FRAME_LENGTH = 2;
+  localparam int FRAME_CSUM_BAD = 3;
+
   typedef struct {
     bit ntb32;
     bit verify;
@@ -50,6 +56,9 @@ package ncm_tb_pkg;
     int id;
     bit ahead;
     packet_c children[$];
+    int fault;
+    bit modeled;
+    settings_t block_copy;
 
     function new();
       user = 0;
@@ -60,6 +69,8 @@ package ncm_tb_pkg;
       last_time = -1.0;
       id = 0;
       ahead = 0;
+      fault = FRAME_PLACED;
+      modeled = 0;
     endfunction
 
     function packet_c copy();
