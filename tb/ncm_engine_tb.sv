@@ -696,6 +696,13 @@ module ncm_engine_tb;
     end
   end
 
+  int mac_tx_idle_cycles;
+
+  always @(posedge mac_clk) begin
+    if (mac_tx_tvalid) mac_tx_idle_cycles <= 0;
+    else if (mac_tx_idle_cycles < 1000000) mac_tx_idle_cycles <= mac_tx_idle_cycles + 1;
+  end
+
   function automatic void mac_tx_beat();
     bit keep_good = 0;
     for (int count = 1; count <= 8; count++) begin
@@ -1170,6 +1177,10 @@ module ncm_engine_tb;
     while (!outputs_done() || usb_in_open) @(posedge core_clk);
     core_wait(cycles);
     if (!script_mode) begin
+      // A TX frame marked lossy by a reset can still arrive whole behind a slow
+      // mac_tx_tready, so it is settled only once mac_tx has been idle a while.
+      if (dyn_tx.size() > 0) while (mac_tx_idle_cycles < 256) @(posedge mac_clk);
+
       // frames that may be lost are settled once everything else has arrived
       dyn_in = dyn_in.find with (!item.lossy);
       foreach (dyn_tx[index]) lost_tx++;
@@ -1852,7 +1863,7 @@ module ncm_engine_tb;
       end
       if (reset_round) begin
         // every OUT block has started, so none is sent later with other settings
-        while (usb_out_queue.size() > 0) @(posedge core_clk);
+        while (usb_out_queue.size() > 0 || (usb_out_busy && usb_out_position == 0)) @(posedge core_clk);
         core_wait(random_range(0, 600));
         fork
           close_abort_window();
