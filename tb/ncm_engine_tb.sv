@@ -1820,23 +1820,38 @@ module ncm_engine_tb;
     $display("FIGURE usb_in_gap_cycles %0d", usb_in_gap_cycles);
   endtask
 
+  function automatic settings_t random_settings();
+    settings_t settings = default_settings();
+    settings.ntb32 = random_range(0, 1);
+    settings.verify = random_range(0, 1);
+    settings.drop = random_range(0, 1);
+    settings.fill = random_range(0, 1);
+    settings.divisor_log2 = random_range(0, 7);
+    settings.max_block = random_range(1800, 9000);
+    settings.remainder = random_range(0, 80);
+    settings.limit = random_range(0, 3) == 0 ? random_range(1, 8) : 128;
+    settings.timeout = random_range(0, 2) == 0 ? 0 : random_range(1, 40);
+    return settings;
+  endfunction
+
+  // Random IN frames, with a few that the engine drops unless the round has a reset
+  task automatic random_rx_frames(bit reset_round, int low, int high);
+    for (int index = 0; index < random_range(low, high); index++) begin
+      int choice = reset_round ? 10 : random_range(0, 19);
+      if (choice == 0) send_rx(pool_pick(0), 1);
+      else if (choice <= 2) send_rx(pool_pick(1));
+      else send_rx(pool_pick(0));
+    end
+  endtask
+
   // Random traffic, settings and stalls, with a reset in some rounds
   task automatic test_random();
     dynamic_start();
     for (int round = 0; round < 14; round++) begin
-      settings_t settings = default_settings();
       bit reset_round = random_range(0, 2) == 0;
       int reset_kind = random_range(0, 2);
       string note = "";
-      settings.ntb32 = random_range(0, 1);
-      settings.verify = random_range(0, 1);
-      settings.drop = random_range(0, 1);
-      settings.fill = random_range(0, 1);
-      settings.divisor_log2 = random_range(0, 7);
-      settings.max_block = random_range(1800, 9000);
-      settings.remainder = random_range(0, 80);
-      settings.limit = random_range(0, 3) == 0 ? random_range(1, 8) : 128;
-      settings.timeout = random_range(0, 2) == 0 ? 0 : random_range(1, 40);
+      settings_t settings = random_settings();
       if (reset_round && reset_kind == 0) note = " with core reset";
       if (reset_round && reset_kind == 1) note = " with mac reset";
       if (reset_round && reset_kind == 2) note = " with both resets";
@@ -1844,13 +1859,7 @@ module ncm_engine_tb;
       set_throttle(100, 100, 100, 100);
       apply_settings(settings);
       set_throttle(random_range(20, 100), random_range(20, 100), random_range(20, 100), random_range(20, 100));
-      // frames that the engine drops are left out of rounds with a reset
-      for (int index = 0; index < random_range(5, 25); index++) begin
-        int choice = reset_round ? 10 : random_range(0, 19);
-        if (choice == 0) send_rx(pool_pick(0), 1);
-        else if (choice <= 2) send_rx(pool_pick(1));
-        else send_rx(pool_pick(0));
-      end
+      random_rx_frames(reset_round, 5, 25);
       for (int block = 0; block < random_range(reset_round ? 1 : 0, 3); block++) begin
         int numbers[$];
         int count = random_range(1, 12);
@@ -1869,6 +1878,20 @@ module ncm_engine_tb;
           close_abort_window();
         join_none
         pulse_reset(reset_kind != 1, reset_kind != 0);
+      end
+
+      // change every setting under the open block, which keeps its copy
+      if (!reset_round && settings.timeout == 0) begin
+        // Wait until only the open block's frames are outstanding, so that
+        // every frame has reached the block builder before the change.
+        set_throttle(100, 100, 100, 100);
+        wait_sources(0);
+        while (dyn_in.size() > (block_open ? block_count : 0)) @(posedge core_clk);
+        core_wait(100);
+        $display("[tb] settings changed under a block of %0d datagram(s) at %0.1f ns", block_open ? block_count : 0, $realtime);
+        apply_settings(random_settings());
+        set_throttle(random_range(20, 100), random_range(20, 100), random_range(20, 100), random_range(20, 100));
+        random_rx_frames(0, 3, 12);
       end
       if (settings.timeout == 0) flush_in();
       wait_quiet(100);
