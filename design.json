@@ -75,7 +75,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
       "+test=workload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=verify_copy"
     ]
   },
   "spec": "doc/specification.rst",

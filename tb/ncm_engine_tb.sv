@@ -293,6 +293,7 @@ module ncm_engine_tb;
   int block_count;
   int block_end;
   packet_c block_last_frame;
+  int last_block_lengths[$];
   packet_c dyn_in[$];
   packet_c dyn_tx[$];
   int dyn_sequence;
@@ -968,6 +969,8 @@ module ncm_engine_tb;
         end
       end
     end
+    last_block_lengths.delete();
+    foreach (matched[number]) last_block_lengths.push_back(matched[number].data.size());
     delivered_in += count;
     delivered_blocks++;
     dyn_sequence = (dyn_sequence + 1) & 16'hFFFF;
@@ -1117,6 +1120,38 @@ module ncm_engine_tb;
     block_end = align_offset(block_end, block_copy) + frame.data.size();
     block_last_frame = frame;
     if (block_count >= block_copy.limit || room_closes(block_end, block_count, block_copy)) block_open = 0;
+  endfunction
+
+  // IPv4/UDP frame of a given length with correct checksums, or with one bit
+  // of its IPv4 header checksum inverted
+  function automatic packet_c udp_frame(int length, bit header_bad);
+    packet_c frame = new();
+    int ip_length = length - 14;
+    int udp_length = ip_length - 20;
+    int sum;
+    for (int index = 0; index < length; index++) frame.data.push_back(8'(random32()));
+
+    // Ethernet and IPv4 headers
+    put_network16(frame.data, 12, 16'h0800);
+    frame.data[14] = 8'h45;
+    frame.data[15] = 8'h00;
+    put_network16(frame.data, 16, ip_length);
+    put_network16(frame.data, 20, 16'h4000);
+    frame.data[22] = 8'd64;
+    frame.data[23] = 8'd17;
+    put_network16(frame.data, 24, 0);
+    put_network16(frame.data, 24, 16'hFFFF & ~ones_sum(frame.data, 14, 20, 0));
+
+    // UDP header, checksum over the pseudo-header and the datagram
+    put_network16(frame.data, 38, udp_length);
+    put_network16(frame.data, 40, 0);
+    sum = ones_sum(frame.data, 26, 8, 17 + udp_length);
+    sum = ones_sum(frame.data, 34, udp_length, sum);
+    sum = 16'hFFFF & ~sum;
+    put_network16(frame.data, 40, sum == 0 ? 16'hFFFF : sum);
+
+    if (header_bad) frame.data[25] ^= 8'h10;
+    return frame;
   endfunction
 
   // Queues an OUT block of pool frames and its expected frames
@@ -1902,6 +1937,118 @@ module ncm_engine_tb;
     end
   endtask
 
+  // Opens a block, changes verify and drop under it, and sends a frame that
+  // fails its IPv4 header checksum. The copy of the open block decides whether
+  // the frame is rewound and whether it is counted.
+  task automatic verify_copy_case(int tag, settings_t opening, settings_t later);
+    bit counted = opening.verify;
+    bit kept = !(opening.verify && opening.drop);
+    int wanted[$];
+    longint errors_before;
+    longint blocks_before;
+    $display("[tb] phase block copy verify %0b drop %0b, then settings verify %0b drop %0b at %0.1f ns",
+             opening.verify, opening.drop, later.verify, later.drop, $realtime);
+    apply_settings(opening);
+    errors_before = counter_base[IN_CSUM_ERRORS];
+    blocks_before = counter_base[IN_BLOCKS];
+
+    // one good frame opens the block
+    send_rx_frame(udp_frame(200, 0), 1);
+    wanted.push_back(200);
+    wait_sources(500);
+
+    // the failing frame and a good one after the change
+    apply_settings(later);
+    send_rx_frame(udp_frame(300, 1), 0);
+    if (kept) wanted.push_back(300);
+    send_rx_frame(udp_frame(150, 0), 1);
+    wanted.push_back(150);
+    flush_in();
+    checkpoint(tag);
+    check_copy_case(tag, wanted, counter_base[IN_BLOCKS] - blocks_before, counter_base[IN_CSUM_ERRORS] - errors_before, counted);
+  endtask
+
+  // A failing first frame that is rewound leaves the block empty, so the next
+  // frame takes a new copy
+  task automatic verify_copy_retaken(int tag);
+    settings_t settings = default_settings();
+    int wanted[$];
+    longint errors_before;
+    longint blocks_before;
+    $display("[tb] phase copy taken again after a rewound first frame at %0.1f ns", $realtime);
+    settings.timeout = 0;
+    settings.verify = 1;
+    settings.drop = 1;
+    apply_settings(settings);
+    errors_before = counter_base[IN_CSUM_ERRORS];
+    blocks_before = counter_base[IN_BLOCKS];
+    send_rx_frame(udp_frame(300, 1), 0);
+    wait_sources(500);
+    settings.drop = 0;
+    apply_settings(settings);
+    send_rx_frame(udp_frame(300, 1), 0);
+    wanted.push_back(300);
+    send_rx_frame(udp_frame(150, 0), 1);
+    wanted.push_back(150);
+    flush_in();
+    checkpoint(tag);
+    check_copy_case(tag, wanted, counter_base[IN_BLOCKS] - blocks_before, counter_base[IN_CSUM_ERRORS] - errors_before, 2);
+  endtask
+
+  // Compares a case with its own expectation, apart from the model
+  function automatic void check_copy_case(int tag, int wanted[$], longint blocks, longint errors, int counted);
+    string seen = "";
+    string expected = "";
+    foreach (last_block_lengths[index]) seen = {seen, $sformatf(" %0d", last_block_lengths[index])};
+    foreach (wanted[index]) expected = {expected, $sformatf(" %0d", wanted[index])};
+    $display("[tb] case %0d: %0d block(s), datagrams%s, in_csum_errors rose by %0d", tag, blocks, seen, errors);
+    if (blocks != 1) fail($sformatf("case %0d: %0d IN blocks, expected 1", tag, blocks));
+    if (seen != expected) fail($sformatf("case %0d: block holds datagrams of%s bytes, expected%s", tag, seen, expected));
+    if (errors != counted) fail($sformatf("case %0d: in_csum_errors rose by %0d, expected %0d", tag, errors, counted));
+  endfunction
+
+  // Verify and drop changed under an open block, both ways
+  task automatic test_verify_copy();
+    settings_t opening = default_settings();
+    settings_t later;
+    dynamic_start();
+    set_throttle(100, 100, 100, 100);
+    opening.timeout = 0;
+    later = opening;
+
+    // verify on and drop on in the copy: rewound and counted
+    opening.verify = 1;
+    opening.drop = 1;
+    later.verify = 0;
+    later.drop = 0;
+    verify_copy_case(1, opening, later);
+
+    // verify on and drop off in the copy: kept and counted
+    opening.drop = 0;
+    later.drop = 1;
+    verify_copy_case(2, opening, later);
+
+    // verify off in the copy: kept and not counted, and the layout keeps the copy too
+    opening.verify = 0;
+    later.verify = 1;
+    later.drop = 1;
+    later.ntb32 = 1;
+    later.divisor_log2 = 6;
+    later.remainder = 5;
+    later.limit = 2;
+    later.max_block = 2048;
+    verify_copy_case(3, opening, later);
+
+    // drop on in the copy and off in the later settings: rewound and counted
+    opening.verify = 1;
+    opening.drop = 1;
+    later = opening;
+    later.drop = 0;
+    verify_copy_case(4, opening, later);
+
+    verify_copy_retaken(5);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2025,6 +2172,7 @@ module ncm_engine_tb;
       "reset_sweep": test_reset_sweep();
       "workload": test_workload();
       "random": test_random();
+      "verify_copy": test_verify_copy();
       default: fail({"unknown test ", test_name});
     endcase
     $display("[tb] summary: %0d IN packets, %0d TX frames, %0d responses checked, %0d ahead of their flushed block; usb_out packets cut by reset %0d, usb_in packets cut %0d, mac_rx frames cut %0d, mac_tx frames cut %0d, abort beats %0d, beats taken in reset windows %0d (usb_out) %0d (mac_rx)",

@@ -173,6 +173,21 @@ package ncm_tb_pkg;
     put16(block, offset + 2, value >> 16);
   endfunction
 
+  function automatic void put_network16(ref bytes_t data, input int offset, input int value);
+    data[offset] = 8'(value >> 8);
+    data[offset + 1] = 8'(value);
+  endfunction
+
+  // Ones' complement sum of bytes in network order, folded to 16 bits
+  function automatic int ones_sum(const ref bytes_t data, input int offset, input int length, input int start);
+    int total = start;
+    for (int index = 0; index < length; index += 2) begin
+      total += {data[offset + index], index + 1 < length ? data[offset + index + 1] : 8'h00};
+    end
+    while (total > 32'hFFFF) total = (total & 32'hFFFF) + (total >> 16);
+    return total;
+  endfunction
+
   function automatic int get16(const ref bytes_t block, input int offset);
     if (offset + 1 >= block.size()) return -1;
     return {block[offset + 1], block[offset]};
