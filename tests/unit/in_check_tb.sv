@@ -13,7 +13,6 @@ module in_check_tb;
 
   logic     clk = 1'b0;
   logic     rst = 1'b1;
-  logic     verify_en = 1'b1;
   logic     in_valid = 1'b0;
   logic     in_ready;
   in_beat_t in_beat;
@@ -25,7 +24,6 @@ module in_check_tb;
     .clk       (clk),
     .rst       (rst),
     .test_en   (1'b0),
-    .verify_en (verify_en),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_beat   (in_beat),
@@ -373,7 +371,7 @@ module in_check_tb;
       ring_bytes[index] = ring_last[index] ? 5'(frame_length - 16 * beat_number) : 5'd16;
       ring_mac_err[index] = ring_last[index] & mac_err;
       ring_aborted[index] = ring_last[index] & aborted;
-      ring_bad[index] = ring_last[index] & verify_en & ~expect_pass;
+      ring_bad[index] = ring_last[index] & ~expect_pass;
       ring_kind[index] = frame_kind;
       write_index++;
     end
@@ -471,7 +469,7 @@ module in_check_tb;
     rst <= 1'b0;
     repeat (3) @(posedge clk);
 
-    $display("IN_CHECK phase 1: random valid and ready, verify on");
+    $display("IN_CHECK phase 1: random valid and ready");
     run_frames(frame_count);
     $display("IN_CHECK phase 1 done: %0d frames, %0d failing verification", checked_frames, bad_frames);
 
@@ -488,12 +486,10 @@ module in_check_tb;
       fail("in_ready fell at full rate");
     end
 
-    $display("IN_CHECK phase 3: verify off");
+    $display("IN_CHECK phase 3: output stalled half the time");
     valid_percent = 70;
     ready_percent = 50;
-    verify_en = 1'b0;
     run_frames(frame_count / 4);
-    verify_en = 1'b1;
 
     $display("IN_CHECK phase 4: reset in mid-stream, then traffic");
     valid_percent = 90;
