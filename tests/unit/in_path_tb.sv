@@ -288,38 +288,71 @@ module in_path_tb;
     return mix[23:16];
   endfunction
 
-  // Queue one frame and note what the block must show for it.
+  // Queue one frame; judge_frame decides what the block must show for it
   int next_frame_id = 1;
 
   task automatic queue_frame(int length, bit mac_err = 0, bit csum_bad = 0, bit aborted = 0);
     frame_t frame;
-    ncm_settings_t s;
-    s = settings_table[current_settings_id];
     frame.id = next_frame_id;
     frame.length = length;
     frame.mac_err = mac_err;
     frame.csum_bad = csum_bad;
     frame.aborted = aborted;
-    frame.settings_id = current_settings_id;
+    frame.settings_id = -1;
     next_frame_id++;
     send_queue.push_back(frame);
-    if (aborted) begin
-      expect_drop_reset++;
-    end else if (mac_err) begin
-      expect_drop_mac++;
-    end else if (length < 14 || length > 1518) begin
-      expect_drop_length++;
-    end else if (csum_bad && s.verify_en) begin
-      expect_csum_errors++;
-      if (!s.drop_en) begin
-        expect_datagrams++;
-        expect_queue.push_back(frame);
-      end
-    end else begin
-      expect_datagrams++;
-      expect_queue.push_back(frame);
-    end
   endtask
+
+  // block that the model fills, and the settings copy it took
+  bit     model_open = 0;
+  int     model_copy_id = 0;
+  int     model_count = 0;
+  int     model_end = 0;
+  longint model_last_beat = 0;
+
+  // Judges a frame as its first beat enters in_block, by the copy of the block
+  // that it lands in. An empty block copies the settings in force, so a block
+  // whose first frame is dropped takes a new copy at the next frame.
+  function automatic void judge_frame(ref frame_t frame);
+    ncm_settings_t s;
+    int room_end;
+    s = settings_table[model_copy_id];
+    if (model_open && s.timeout != 0 && cycle - model_last_beat > 16 * longint'(s.timeout)) model_open = 0;
+    if (!model_open) begin
+      model_copy_id = current_settings_id;
+      model_count = 0;
+      model_end = settings_table[model_copy_id].ntb32 ? 16 : 12;
+    end
+    s = settings_table[model_copy_id];
+    frame.settings_id = model_copy_id;
+
+    // drops and counts
+    if (frame.aborted) begin
+      expect_drop_reset++;
+      return;
+    end
+    if (frame.mac_err) begin
+      expect_drop_mac++;
+      return;
+    end
+    if (frame.length < 14 || frame.length > 1518) begin
+      expect_drop_length++;
+      return;
+    end
+    if (frame.csum_bad && s.verify_en) begin
+      expect_csum_errors++;
+      if (s.drop_en) return;
+    end
+
+    // commit, then close by room or limit
+    expect_datagrams++;
+    expect_queue.push_back(frame);
+    model_open = 1;
+    model_count++;
+    model_end = align_offset(model_end, s) + frame.length;
+    room_end = ((align_offset(model_end, s) + 1518 + 15) / 16) * 16 + ndp_size(model_count + 1, s.ntb32);
+    if (room_end > {s.in_max_block[13:4], 4'd0} || model_count >= s.dgram_limit) model_open = 0;
+  endfunction
 
   // drive beats back to back
   frame_t current_frame;
@@ -376,6 +409,12 @@ module in_path_tb;
         last_accept = cycle;
         if (first_accept < 0) begin
           first_accept = cycle;
+        end
+        if (frame_offset == 0 && !abort_beat) begin
+          judge_frame(current_frame);
+        end
+        if (beat.last) begin
+          model_last_beat = cycle;
         end
         if (abort_beat) begin
           abort_beat = 0;
@@ -694,6 +733,7 @@ module in_path_tb;
   task automatic pulse_flush();
     @(posedge clk);
     flush_req <= 1'b1;
+    model_open = 0;
     @(posedge clk);
     flush_req <= 1'b0;
   endtask
@@ -709,6 +749,49 @@ module in_path_tb;
         quiet++;
       end
     end
+  endtask
+
+  // Open a block, change verify and drop under it, then send a frame that fails
+  // its checksum. The copy of the open block decides its fate.
+  task automatic copy_phase(bit open_verify, bit open_drop, bit later_verify, bit later_drop, bit rewind_first);
+    int datagrams_before;
+    int errors_before;
+    int blocks_before;
+    int kept;
+    int counted;
+    datagrams_before = seen_datagrams;
+    errors_before = seen_csum_errors;
+    blocks_before = blocks_seen;
+    if (rewind_first) begin
+      $display("phase block copy verify %0b drop %0b after a rewound first frame, then verify %0b drop %0b",
+               open_verify, open_drop, later_verify, later_drop);
+    end else begin
+      $display("phase block copy verify %0b drop %0b, then verify %0b drop %0b", open_verify, open_drop, later_verify, later_drop);
+    end
+    use_settings(0, 2, 0, 8192, 128, 0, open_verify, open_drop);
+
+    // the opening frame: good, or failing and rewound
+    queue_frame(rewind_first ? 300 : 200, 0, rewind_first, 0);
+    wait_input_idle();
+    repeat (100) @(posedge clk);
+    use_settings(0, 2, 0, 8192, 128, 0, later_verify, later_drop);
+    queue_frame(300, 0, 1, 0);
+    queue_frame(150);
+    wait_input_idle();
+    pulse_flush();
+    wait_drained();
+
+    // expected apart from the model
+    if (rewind_first) begin
+      kept = (later_verify && later_drop) ? 1 : 2;
+      counted = open_verify + later_verify;
+    end else begin
+      kept = (open_verify && open_drop) ? 2 : 3;
+      counted = open_verify;
+    end
+    if (blocks_seen - blocks_before != 1) fail($sformatf("copy phase: %0d blocks, expected 1", blocks_seen - blocks_before));
+    if (seen_datagrams - datagrams_before != kept) fail($sformatf("copy phase: %0d datagrams, expected %0d", seen_datagrams - datagrams_before, kept));
+    if (seen_csum_errors - errors_before != counted) fail($sformatf("copy phase: in_csum_errors rose by %0d, expected %0d", seen_csum_errors - errors_before, counted));
   endtask
 
   // Run one phase of back-to-back frames and measure the input rate.
@@ -846,6 +929,13 @@ module in_path_tb;
     wait_input_idle();
     pulse_flush();
     wait_drained();
+
+    // verify and drop from the block copy, both ways
+    copy_phase(1, 1, 0, 0, 0);
+    copy_phase(1, 0, 0, 1, 0);
+    copy_phase(0, 0, 1, 1, 0);
+    copy_phase(1, 1, 1, 0, 0);
+    copy_phase(1, 1, 1, 0, 1);
 
     // back pressure on usb_in with response packets
     ready_random = 1;
