@@ -2028,8 +2028,9 @@ module ncm_engine_tb;
     later.drop = 1;
     verify_copy_case(2, opening, later);
 
-    // verify off in the copy: kept and not counted, and the layout keeps the copy too
+    // verify off and drop on in the copy: kept and not counted, and the layout keeps the copy too
     opening.verify = 0;
+    opening.drop = 1;
     later.verify = 1;
     later.drop = 1;
     later.ntb32 = 1;

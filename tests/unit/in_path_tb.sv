@@ -933,7 +933,7 @@ module in_path_tb;
     // verify and drop from the block copy, both ways
     copy_phase(1, 1, 0, 0, 0);
     copy_phase(1, 0, 0, 1, 0);
-    copy_phase(0, 0, 1, 1, 0);
+    copy_phase(0, 1, 1, 1, 0);
     copy_phase(1, 1, 1, 0, 0);
     copy_phase(1, 1, 1, 0, 1);
 
