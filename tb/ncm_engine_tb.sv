@@ -286,6 +286,14 @@ module ncm_engine_tb;
 
   settings_t in_settings;
   settings_t stream_settings;
+
+  // IN block that the model fills, with its copy of the settings
+  settings_t block_copy;
+  bit block_open;
+  int block_count;
+  int block_end;
+  packet_c block_last_frame;
+  int last_block_lengths[$];
   packet_c dyn_in[$];
   packet_c dyn_tx[$];
   int dyn_sequence;
@@ -426,7 +434,10 @@ module ncm_engine_tb;
         in_settings.timeout = {packet.data[9], packet.data[8]};
         in_settings = clamp_settings(in_settings);
       end
-      if (command & 4) last_flush_time = $realtime;
+      if (command & 4) begin
+        last_flush_time = $realtime;
+        block_open = 0;
+      end
       if (command & 2) expected_tags.push_back(packet.data[1]);
     end else begin
       blocks_out++;
@@ -613,7 +624,10 @@ module ncm_engine_tb;
       if (handshake) begin
         last_activity = $realtime;
         if (!mac_rst_n || !core_rst_n) mac_rx_taken_in_reset++;
-        if (mac_rx_position == 0) mac_rx_frame.first_time = $realtime;
+        if (mac_rx_position == 0) begin
+          mac_rx_frame.first_time = $realtime;
+          if (mac_rx_frame.modeled) judge_frame(mac_rx_frame);
+        end
         mac_rx_position += 8;
         mac_rx_last_time = $realtime;
         if (mac_rx_position >= mac_rx_frame.data.size()) begin
@@ -681,6 +695,13 @@ module ncm_engine_tb;
     end else begin
       mac_tx_tready <= mac_tx_line_rate ? 1'b1 : chance(mac_tx_ready_pct);
     end
+  end
+
+  int mac_tx_idle_cycles;
+
+  always @(posedge mac_clk) begin
+    if (mac_tx_tvalid) mac_tx_idle_cycles <= 0;
+    else if (mac_tx_idle_cycles < 1000000) mac_tx_idle_cycles <= mac_tx_idle_cycles + 1;
   end
 
   function automatic void mac_tx_beat();
@@ -858,6 +879,7 @@ module ncm_engine_tb;
     int difference;
     int end_offset;
     int position;
+    settings_t copy;
     if (seen.size() < 16) begin
       fail($sformatf("usb_in: block of %0d bytes", seen.size()));
       return;
@@ -867,10 +889,6 @@ module ncm_engine_tb;
     else if (signature == NTH32_SIGNATURE) ntb32 = 1;
     else begin
       fail($sformatf("usb_in: block signature %08h", signature));
-      return;
-    end
-    if (ntb32 != in_settings.ntb32) begin
-      fail($sformatf("usb_in: block in NTB%0d, settings say NTB%0d", ntb32 ? 32 : 16, in_settings.ntb32 ? 32 : 16));
       return;
     end
     ndp_index = ntb32 ? int'(get32(seen, 12)) : get16(seen, 10);
@@ -912,8 +930,15 @@ module ncm_engine_tb;
         return;
       end
     end
+    // the first datagram's copy holds for the whole block
+    copy = matched[0].block_copy;
+    if (ntb32 != copy.ntb32) begin
+      fail($sformatf("usb_in: block %0d in NTB%0d, its settings copy says NTB%0d", dyn_sequence, ntb32 ? 32 : 16, copy.ntb32 ? 32 : 16));
+      return;
+    end
+
     // every byte against the layout rules
-    expected = build_in_block(matched, in_settings, dyn_sequence);
+    expected = build_in_block(matched, copy, dyn_sequence);
     difference = first_difference(seen, expected);
     if (difference >= 0) begin
       fail($sformatf("usb_in: block %0d (%0d bytes, %0d datagrams, expected %0d bytes) differs at byte %0d%s", dyn_sequence,
@@ -926,17 +951,17 @@ module ncm_engine_tb;
     position = header_length(ntb32);
     foreach (matched[number]) begin
       bit forced;
-      position = align_offset(position, in_settings) + matched[number].data.size();
+      position = align_offset(position, copy) + matched[number].data.size();
       end_offset = position;
-      forced = number + 1 >= in_settings.limit || room_closes(end_offset, number + 1, in_settings);
+      forced = number + 1 >= copy.limit || room_closes(end_offset, number + 1, copy);
       if (forced && number + 1 < count) begin
         fail($sformatf("usb_in: block %0d holds %0d datagrams, but should have closed after %0d", dyn_sequence, count, number + 1));
         return;
       end
       if (!forced && number + 1 == count) begin
         bit flushed = last_flush_time >= matched[0].first_time;
-        bit timed_out = in_settings.timeout != 0 &&
-                        usb_in_start_time - matched[number].last_time >= in_settings.timeout * 16 * core_period;
+        bit timed_out = copy.timeout != 0 &&
+                        usb_in_start_time - matched[number].last_time >= copy.timeout * 16 * core_period;
         if (!flushed && !timed_out) begin
           fail($sformatf("usb_in: block %0d closed after %0d datagrams without a rule (%0.1f ns after its last frame)",
                          dyn_sequence, count, usb_in_start_time - matched[number].last_time));
@@ -944,6 +969,8 @@ module ncm_engine_tb;
         end
       end
     end
+    last_block_lengths.delete();
+    foreach (matched[number]) last_block_lengths.push_back(matched[number].data.size());
     delivered_in += count;
     delivered_blocks++;
     dyn_sequence = (dyn_sequence + 1) & 16'hFFFF;
@@ -1034,20 +1061,97 @@ module ncm_engine_tb;
   // ---------------------------------------------------------------------------
   // Traffic for the timed tests
 
-  // Sends a pool frame on mac_rx and records what the engine must do with it
+  // Sends a pool frame on mac_rx
   function automatic void send_rx(int number, bit mac_error = 0);
-    packet_c frame = pool_frame(number, 0);
+    send_rx_frame(pool_frame(number, 0), pool_verify_ok(number), mac_error);
+  endfunction
+
+  // Sends a frame on mac_rx and notes its fault; judge_frame applies the block copy
+  function automatic void send_rx_frame(packet_c frame, bit verify_ok, bit mac_error = 0);
     int length = frame.data.size();
     stamp(frame, frame);
     frame.user = mac_error;
-    if (mac_error) known_drop_mac++;
-    else if (length < MIN_FRAME || length > MAX_FRAME) known_drop_length++;
-    else if (in_settings.verify && !pool_verify_ok(number)) begin
-      known_csum_errors++;
-      if (in_settings.drop) known_csum_dropped++;
-      else dyn_in.push_back(frame);
-    end else dyn_in.push_back(frame);
+    frame.modeled = 1;
+    if (mac_error) frame.fault = FRAME_MAC_ERROR;
+    else if (length < MIN_FRAME || length > MAX_FRAME) frame.fault = FRAME_LENGTH;
+    else if (!verify_ok) frame.fault = FRAME_CSUM_BAD;
+    else frame.fault = FRAME_PLACED;
+    if (frame.fault == FRAME_PLACED || frame.fault == FRAME_CSUM_BAD) dyn_in.push_back(frame);
     mac_rx_queue.push_back(frame);
+  endfunction
+
+  // Judges a frame at its first beat by the settings copy of the block that it
+  // lands in. A block with no datagram yet copies the settings in force, so a
+  // block whose first frame is dropped takes a new copy at the next frame.
+  function automatic void judge_frame(packet_c frame);
+    if (block_open && block_copy.timeout != 0 && block_last_frame != null &&
+        frame.first_time - block_last_frame.last_time >= block_copy.timeout * 16 * core_period) block_open = 0;
+    if (!block_open) begin
+      block_copy = in_settings;
+      block_count = 0;
+      block_end = header_length(in_settings.ntb32);
+    end
+    frame.block_copy = block_copy;
+
+    // drops and counts
+    case (frame.fault)
+      FRAME_MAC_ERROR: begin
+        known_drop_mac++;
+        return;
+      end
+      FRAME_LENGTH: begin
+        known_drop_length++;
+        return;
+      end
+      FRAME_CSUM_BAD: begin
+        if (block_copy.verify) known_csum_errors++;
+        if (block_copy.verify && block_copy.drop) begin
+          known_csum_dropped++;
+          dyn_in = dyn_in.find with (item != frame);
+          return;
+        end
+      end
+      default: ;
+    endcase
+
+    // commit, then close by room or limit
+    block_open = 1;
+    block_count++;
+    block_end = align_offset(block_end, block_copy) + frame.data.size();
+    block_last_frame = frame;
+    if (block_count >= block_copy.limit || room_closes(block_end, block_count, block_copy)) block_open = 0;
+  endfunction
+
+  // IPv4/UDP frame of a given length with correct checksums, or with one bit
+  // of its IPv4 header checksum inverted
+  function automatic packet_c udp_frame(int length, bit header_bad);
+    packet_c frame = new();
+    int ip_length = length - 14;
+    int udp_length = ip_length - 20;
+    int sum;
+    for (int index = 0; index < length; index++) frame.data.push_back(8'(random32()));
+
+    // Ethernet and IPv4 headers
+    put_network16(frame.data, 12, 16'h0800);
+    frame.data[14] = 8'h45;
+    frame.data[15] = 8'h00;
+    put_network16(frame.data, 16, ip_length);
+    put_network16(frame.data, 20, 16'h4000);
+    frame.data[22] = 8'd64;
+    frame.data[23] = 8'd17;
+    put_network16(frame.data, 24, 0);
+    put_network16(frame.data, 24, 16'hFFFF & ~ones_sum(frame.data, 14, 20, 0));
+
+    // UDP header, checksum over the pseudo-header and the datagram
+    put_network16(frame.data, 38, udp_length);
+    put_network16(frame.data, 40, 0);
+    sum = ones_sum(frame.data, 26, 8, 17 + udp_length);
+    sum = ones_sum(frame.data, 34, udp_length, sum);
+    sum = 16'hFFFF & ~sum;
+    put_network16(frame.data, 40, sum == 0 ? 16'hFFFF : sum);
+
+    if (header_bad) frame.data[25] ^= 8'h10;
+    return frame;
   endfunction
 
   // Queues an OUT block of pool frames and its expected frames
@@ -1108,6 +1212,10 @@ module ncm_engine_tb;
     while (!outputs_done() || usb_in_open) @(posedge core_clk);
     core_wait(cycles);
     if (!script_mode) begin
+      // A TX frame marked lossy by a reset can still arrive whole behind a slow
+      // mac_tx_tready, so it is settled only once mac_tx has been idle a while.
+      if (dyn_tx.size() > 0) while (mac_tx_idle_cycles < 256) @(posedge mac_clk);
+
       // frames that may be lost are settled once everything else has arrived
       dyn_in = dyn_in.find with (!item.lossy);
       foreach (dyn_tx[index]) lost_tx++;
@@ -1189,6 +1297,7 @@ module ncm_engine_tb;
       clear_accounting();
       in_settings = default_settings();
       stream_settings = default_settings();
+      block_open = 0;
       dyn_sequence = 0;
       expected_tags.delete();
     end
@@ -1348,6 +1457,7 @@ module ncm_engine_tb;
     expected_tags.delete();
     in_settings = default_settings();
     stream_settings = default_settings();
+    block_open = 0;
   endtask
 
   // Checks the counters at a quiet moment
@@ -1745,23 +1855,38 @@ module ncm_engine_tb;
     $display("FIGURE usb_in_gap_cycles %0d", usb_in_gap_cycles);
   endtask
 
+  function automatic settings_t random_settings();
+    settings_t settings = default_settings();
+    settings.ntb32 = random_range(0, 1);
+    settings.verify = random_range(0, 1);
+    settings.drop = random_range(0, 1);
+    settings.fill = random_range(0, 1);
+    settings.divisor_log2 = random_range(0, 7);
+    settings.max_block = random_range(1800, 9000);
+    settings.remainder = random_range(0, 80);
+    settings.limit = random_range(0, 3) == 0 ? random_range(1, 8) : 128;
+    settings.timeout = random_range(0, 2) == 0 ? 0 : random_range(1, 40);
+    return settings;
+  endfunction
+
+  // Random IN frames, with a few that the engine drops unless the round has a reset
+  task automatic random_rx_frames(bit reset_round, int low, int high);
+    for (int index = 0; index < random_range(low, high); index++) begin
+      int choice = reset_round ? 10 : random_range(0, 19);
+      if (choice == 0) send_rx(pool_pick(0), 1);
+      else if (choice <= 2) send_rx(pool_pick(1));
+      else send_rx(pool_pick(0));
+    end
+  endtask
+
   // Random traffic, settings and stalls, with a reset in some rounds
   task automatic test_random();
     dynamic_start();
     for (int round = 0; round < 14; round++) begin
-      settings_t settings = default_settings();
       bit reset_round = random_range(0, 2) == 0;
       int reset_kind = random_range(0, 2);
       string note = "";
-      settings.ntb32 = random_range(0, 1);
-      settings.verify = random_range(0, 1);
-      settings.drop = random_range(0, 1);
-      settings.fill = random_range(0, 1);
-      settings.divisor_log2 = random_range(0, 7);
-      settings.max_block = random_range(1800, 9000);
-      settings.remainder = random_range(0, 80);
-      settings.limit = random_range(0, 3) == 0 ? random_range(1, 8) : 128;
-      settings.timeout = random_range(0, 2) == 0 ? 0 : random_range(1, 40);
+      settings_t settings = random_settings();
       if (reset_round && reset_kind == 0) note = " with core reset";
       if (reset_round && reset_kind == 1) note = " with mac reset";
       if (reset_round && reset_kind == 2) note = " with both resets";
@@ -1769,13 +1894,7 @@ module ncm_engine_tb;
       set_throttle(100, 100, 100, 100);
       apply_settings(settings);
       set_throttle(random_range(20, 100), random_range(20, 100), random_range(20, 100), random_range(20, 100));
-      // frames that the engine drops are left out of rounds with a reset
-      for (int index = 0; index < random_range(5, 25); index++) begin
-        int choice = reset_round ? 10 : random_range(0, 19);
-        if (choice == 0) send_rx(pool_pick(0), 1);
-        else if (choice <= 2) send_rx(pool_pick(1));
-        else send_rx(pool_pick(0));
-      end
+      random_rx_frames(reset_round, 5, 25);
       for (int block = 0; block < random_range(reset_round ? 1 : 0, 3); block++) begin
         int numbers[$];
         int count = random_range(1, 12);
@@ -1788,12 +1907,26 @@ module ncm_engine_tb;
       end
       if (reset_round) begin
         // every OUT block has started, so none is sent later with other settings
-        while (usb_out_queue.size() > 0) @(posedge core_clk);
+        while (usb_out_queue.size() > 0 || (usb_out_busy && usb_out_position == 0)) @(posedge core_clk);
         core_wait(random_range(0, 600));
         fork
           close_abort_window();
         join_none
         pulse_reset(reset_kind != 1, reset_kind != 0);
+      end
+
+      // change every setting under the open block, which keeps its copy
+      if (!reset_round && settings.timeout == 0) begin
+        // Wait until only the open block's frames are outstanding, so that
+        // every frame has reached the block builder before the change.
+        set_throttle(100, 100, 100, 100);
+        wait_sources(0);
+        while (dyn_in.size() > (block_open ? block_count : 0)) @(posedge core_clk);
+        core_wait(100);
+        $display("[tb] settings changed under a block of %0d datagram(s) at %0.1f ns", block_open ? block_count : 0, $realtime);
+        apply_settings(random_settings());
+        set_throttle(random_range(20, 100), random_range(20, 100), random_range(20, 100), random_range(20, 100));
+        random_rx_frames(0, 3, 12);
       end
       if (settings.timeout == 0) flush_in();
       wait_quiet(100);
@@ -1802,6 +1935,119 @@ module ncm_engine_tb;
       wait_quiet(100);
       checkpoint(round);
     end
+  endtask
+
+  // Opens a block, changes verify and drop under it, and sends a frame that
+  // fails its IPv4 header checksum. The copy of the open block decides whether
+  // the frame is rewound and whether it is counted.
+  task automatic verify_copy_case(int tag, settings_t opening, settings_t later);
+    bit counted = opening.verify;
+    bit kept = !(opening.verify && opening.drop);
+    int wanted[$];
+    longint errors_before;
+    longint blocks_before;
+    $display("[tb] phase block copy verify %0b drop %0b, then settings verify %0b drop %0b at %0.1f ns",
+             opening.verify, opening.drop, later.verify, later.drop, $realtime);
+    apply_settings(opening);
+    errors_before = counter_base[IN_CSUM_ERRORS];
+    blocks_before = counter_base[IN_BLOCKS];
+
+    // one good frame opens the block
+    send_rx_frame(udp_frame(200, 0), 1);
+    wanted.push_back(200);
+    wait_sources(500);
+
+    // the failing frame and a good one after the change
+    apply_settings(later);
+    send_rx_frame(udp_frame(300, 1), 0);
+    if (kept) wanted.push_back(300);
+    send_rx_frame(udp_frame(150, 0), 1);
+    wanted.push_back(150);
+    flush_in();
+    checkpoint(tag);
+    check_copy_case(tag, wanted, counter_base[IN_BLOCKS] - blocks_before, counter_base[IN_CSUM_ERRORS] - errors_before, counted);
+  endtask
+
+  // A failing first frame that is rewound leaves the block empty, so the next
+  // frame takes a new copy
+  task automatic verify_copy_retaken(int tag);
+    settings_t settings = default_settings();
+    int wanted[$];
+    longint errors_before;
+    longint blocks_before;
+    $display("[tb] phase copy taken again after a rewound first frame at %0.1f ns", $realtime);
+    settings.timeout = 0;
+    settings.verify = 1;
+    settings.drop = 1;
+    apply_settings(settings);
+    errors_before = counter_base[IN_CSUM_ERRORS];
+    blocks_before = counter_base[IN_BLOCKS];
+    send_rx_frame(udp_frame(300, 1), 0);
+    wait_sources(500);
+    settings.drop = 0;
+    apply_settings(settings);
+    send_rx_frame(udp_frame(300, 1), 0);
+    wanted.push_back(300);
+    send_rx_frame(udp_frame(150, 0), 1);
+    wanted.push_back(150);
+    flush_in();
+    checkpoint(tag);
+    check_copy_case(tag, wanted, counter_base[IN_BLOCKS] - blocks_before, counter_base[IN_CSUM_ERRORS] - errors_before, 2);
+  endtask
+
+  // Compares a case with its own expectation, apart from the model
+  function automatic void check_copy_case(int tag, int wanted[$], longint blocks, longint errors, int counted);
+    string seen = "";
+    string expected = "";
+    foreach (last_block_lengths[index]) seen = {seen, $sformatf(" %0d", last_block_lengths[index])};
+    foreach (wanted[index]) expected = {expected, $sformatf(" %0d", wanted[index])};
+    $display("[tb] case %0d: %0d block(s), datagrams%s, in_csum_errors rose by %0d", tag, blocks, seen, errors);
+    if (blocks != 1) fail($sformatf("case %0d: %0d IN blocks, expected 1", tag, blocks));
+    if (seen != expected) fail($sformatf("case %0d: block holds datagrams of%s bytes, expected%s", tag, seen, expected));
+    if (errors != counted) fail($sformatf("case %0d: in_csum_errors rose by %0d, expected %0d", tag, errors, counted));
+  endfunction
+
+  // Verify and drop changed under an open block, both ways
+  task automatic test_verify_copy();
+    settings_t opening = default_settings();
+    settings_t later;
+    dynamic_start();
+    set_throttle(100, 100, 100, 100);
+    opening.timeout = 0;
+    later = opening;
+
+    // verify on and drop on in the copy: rewound and counted
+    opening.verify = 1;
+    opening.drop = 1;
+    later.verify = 0;
+    later.drop = 0;
+    verify_copy_case(1, opening, later);
+
+    // verify on and drop off in the copy: kept and counted
+    opening.drop = 0;
+    later.drop = 1;
+    verify_copy_case(2, opening, later);
+
+    // verify off and drop on in the copy: kept and not counted, and the layout keeps the copy too
+    opening.verify = 0;
+    opening.drop = 1;
+    later.verify = 1;
+    later.drop = 1;
+    later.ntb32 = 1;
+    later.divisor_log2 = 6;
+    later.remainder = 5;
+    later.limit = 2;
+    later.max_block = 2048;
+    verify_copy_case(3, opening, later);
+
+    // drop on in the copy and off in the later settings: rewound and counted
+    opening.verify = 1;
+    opening.drop = 1;
+    later = opening;
+    later.drop = 0;
+    verify_copy_case(4, opening, later);
+
+    verify_copy_retaken(5);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1889,6 +2135,8 @@ module ncm_engine_tb;
     set_throttle(100, 100, 100, 100);
     in_settings = default_settings();
     stream_settings = default_settings();
+    block_open = 0;
+    block_last_frame = null;
     foreach (pool_index[index]) pool_index[index] = 32'hFFFFFFFF;
     $readmemh("tests/cases/pool.index.hex", pool_index);
     $readmemh("tests/cases/pool.data.hex", pool_data);
@@ -1925,6 +2173,7 @@ module ncm_engine_tb;
       "reset_sweep": test_reset_sweep();
       "workload": test_workload();
       "random": test_random();
+      "verify_copy": test_verify_copy();
       default: fail({"unknown test ", test_name});
     endcase
     $display("[tb] summary: %0d IN packets, %0d TX frames, %0d responses checked, %0d ahead of their flushed block; usb_out packets cut by reset %0d, usb_in packets cut %0d, mac_rx frames cut %0d, mac_tx frames cut %0d, abort beats %0d, beats taken in reset windows %0d (usb_out) %0d (mac_rx)",

@@ -26,6 +26,12 @@ package ncm_tb_pkg;
 
   typedef byte unsigned bytes_t[$];
 
+  // what the IN path must do with a frame, before the block copy is applied
+  localparam int FRAME_PLACED = 0;
+  localparam int FRAME_MAC_ERROR = 1;
+  localparam int FRAME_LENGTH = 2;
+  localparam int FRAME_CSUM_BAD = 3;
+
   typedef struct {
     bit ntb32;
     bit verify;
@@ -50,6 +56,9 @@ package ncm_tb_pkg;
     int id;
     bit ahead;
     packet_c children[$];
+    int fault;
+    bit modeled;
+    settings_t block_copy;
 
     function new();
       user = 0;
@@ -60,6 +69,8 @@ package ncm_tb_pkg;
       last_time = -1.0;
       id = 0;
       ahead = 0;
+      fault = FRAME_PLACED;
+      modeled = 0;
     endfunction
 
     function packet_c copy();
@@ -160,6 +171,21 @@ package ncm_tb_pkg;
   function automatic void put32(ref bytes_t block, input int offset, input int value);
     put16(block, offset, value);
     put16(block, offset + 2, value >> 16);
+  endfunction
+
+  function automatic void put_network16(ref bytes_t data, input int offset, input int value);
+    data[offset] = 8'(value >> 8);
+    data[offset + 1] = 8'(value);
+  endfunction
+
+  // Ones' complement sum of bytes in network order, folded to 16 bits
+  function automatic int ones_sum(const ref bytes_t data, input int offset, input int length, input int start);
+    int total = start;
+    for (int index = 0; index < length; index += 2) begin
+      total += {data[offset + index], index + 1 < length ? data[offset + index + 1] : 8'h00};
+    end
+    while (total > 32'hFFFF) total = (total & 32'hFFFF) + (total >> 16);
+    return total;
   endfunction
 
   function automatic int get16(const ref bytes_t block, input int offset);
