@@ -22,11 +22,13 @@ PICTURE      = $(PYTHON) flow/picture.py
 
 # Floorplan
 # The netlist is an order-only prerequisite of the stamp, so that a first run
-# stamps the netlist that synthesis has just written, not a missing file.
+# stamps the netlist that synthesis has just written, not a missing file, and of
+# the floorplan, so that a netlist written again with the same content (after a
+# change of design.json's bench runs) leaves the layout standing.
 $(STAMPS)/floorplan.md5: FORCE | $(NETLIST)
 	$(call content_stamp,flow/floorplan.tcl flow/straps.tcl flow/read_libs.tcl $(NETLIST),NETLIST=$(NETLIST))
 
-$(FLOORPLAN_DB): $(STAMPS)/floorplan.md5 $(PLATFORM_DONE) $(NETLIST)
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.md5 $(PLATFORM_DONE) | $(NETLIST)
 	@mkdir -p $(PNR_DIR)
 	NETLIST=$(NETLIST) OUTPUT=$@ $(RUN_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/floorplan.log
 
