@@ -70,11 +70,13 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | runs/full-02.rst, `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/mutants-out-csum.rst, `make ci` |
 
-The coverage and mutant figures are those of full run 02 and of `make ci`;
+The coverage figures are those of full run 02 and of `make ci`;
 sign-off's `coverage` and `mutants` checks passed again in full run 09
-(99.81% lines, 99.165% branches, every mutant caught).
+(99.81% lines, 99.165% branches, every mutant caught). Since 6ffb841 the
+mutants check draws another sample, and its one survivor, in `out_csum`, is
+equivalent (runs/mutants-out-csum.rst).
 
 Known weaknesses:
 
