@@ -42,6 +42,7 @@ puts "eco: routed: func setup $setup ps, hold $hold ps; test controls free: setu
 # takes delay cells at its early leaves below: the specification's target is 50 ps on
 # each clock (Clocking section), and the window leaves 5 ps for the ECO's reroute.
 source [file join [file dirname [info script]] balance_gates.tcl]
+source [file join [file dirname [info script]] eco_leaves.tcl]
 set spread_window 45.0
 set spread_clocks {}
 foreach port_name {core_clk mac_clk} {
@@ -167,10 +168,15 @@ foreach net_name [dict keys $slew_nets] {
 }
 puts "eco: [dict size $slew_nets] nets with slew misses on the extracted parasitics: $far_buffers buffers for loads across a macro, $driver_buffers beside a driver"
 
-# Early leaves of a clock whose registers spread over the window, one delay cell a round
-# and at most two
+# A clock whose registers spread over the window: its late leaves move to a timely leaf's
+# net within 20 um, and then its early leaves take delay cells, one a round and at most
+# two. The nets that a move changes lose their extracted parasitics, so the early leaves
+# are judged with those nets on the wire-load estimate until the next extraction.
+set moved_nets {}
 if {$with_cells} {
   foreach port_name $spread_clocks {
+    set moves [lindex [plan_late_leaves $port_name $spread_window 20] 1]
+    set moved_nets [concat $moved_nets [move_leaves $moves]]
     raise_early_leaves $port_name $spread_window BUFx2_ASAP7_75t_SL 2
   }
 }
@@ -201,7 +207,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-if {!$with_cells || ($hold >= 0 && $moved == 0)} {
+if {!$with_cells || ($hold >= 0 && $moved == 0 && [llength $moved_nets] == 0)} {
   if {$with_cells} {
     puts "eco: no new, resized or moved cells needed"
   } else {
@@ -306,7 +312,10 @@ dict for {inst flag} $neighbours {
     incr destroyed [destroy_wire [$iterm getNet]]
   }
 }
-puts "eco: [dict size $neighbours] cells new, resized, moved or beside one; wires of $destroyed nets removed"
+foreach net_name $moved_nets {
+  incr destroyed [destroy_wire [$block findNet $net_name]]
+}
+puts "eco: [dict size $neighbours] cells new, resized, moved or beside one, [llength $moved_nets] nets of moved leaves; wires of $destroyed nets removed"
 
 # Remove the wires of routed nets that meet a pin's shape on a gcell edge, or in two gcells.
 # A stored wire can end on a pin at a gcell edge while every access point of that pin lies

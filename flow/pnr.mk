@@ -225,7 +225,7 @@ grt: $(GRT_DB)
 route: $(ROUTED_DB)
 
 $(STAMPS)/eco.md5: FORCE
-	$(call content_stamp,flow/eco.tcl flow/balance_gates.tcl flow/eco_swap.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV) ECO_CELLS=$(ECO_CELLS) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call content_stamp,flow/eco.tcl flow/balance_gates.tcl flow/eco_leaves.tcl flow/eco_swap.tcl flow/eco_time.tcl flow/read_corners.tcl,$(REPAIR_ENV) ECO_CELLS=$(ECO_CELLS) ECO_ROUNDS=$(ECO_ROUNDS))
 
 # Extracted timing before and after the ECO, each in a session of its own
 $(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
