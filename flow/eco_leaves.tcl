@@ -1,5 +1,21 @@
 # Late clock leaves after routing
 
+# The clock gate, or the port, that feeds a clock net through buffers
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    set inst [$driver getInst]
+    if {[is_gate $inst] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Plan to move each leaf whose latest register comes more than window (ps, slow corner)
 # after the clock's earliest onto the input net of a timely leaf within reach (um), on the
 # extracted parasitics. Full run 10's tree hung two leaves in the channel between the
@@ -7,7 +23,8 @@
 # brought them 60 ps after the rest (99.9 ps of spread extracted, 43.7 ps on the
 # estimate). A move is predicted from the extracted arrivals at the two input pins, and it
 # is planned where the prediction leaves the leaf's registers between the clock's earliest
-# register and 5 ps inside the window; the nearest such leaf is taken. Returns {latest
+# register and 5 ps inside the window, and only onto a net below the same clock gate (or
+# the same free-running tree); the nearest such leaf is taken. Returns {latest
 # moves}: the predicted latest register, and each move's input pin and new net.
 proc plan_late_leaves {port_name window reach} {
   global block
@@ -34,12 +51,13 @@ proc plan_late_leaves {port_name window reach} {
     set input [$buffer findITerm A]
     set old_net [$input getNet]
     set old_arrival [get_property [sta_pin $input] arrival_max_rise]
+    set old_gate [gate_above $old_net]
     lassign [$input getAvgXY] ok x y
     set best ""
     foreach other $timely {
       set other_input [$other findITerm A]
       set net [$other_input getNet]
-      if {$net eq $old_net || [driver_of $net] eq ""} {
+      if {$net eq $old_net || [driver_of $net] eq "" || [gate_above $net] ne $old_gate} {
         continue
       }
       set distance [pin_distance $other_input $x $y]
