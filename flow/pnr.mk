@@ -256,31 +256,22 @@ $(ECO_DB): $(STAMPS)/eco.md5 $(ROUTED_DB)
 
 eco: $(ECO_DB)
 
-# Setup in the sign-off constraints, whose input drivers and output loads the flow's own
-# constraints leave out: full run 10's ECO read +2.5 ps with them and sign-off -5.6 ps on a
-# usb_in_tready path. A miss there is mended by threshold-voltage swaps alone, which keep
-# every route; with no miss the ECO's database passes on unchanged.
+# Setup in the sign-off constraints, timed on the ECO's last extraction read before them as
+# sign-off reads them, and mended by threshold-voltage swaps alone, which keep every route.
+# Full run 10's ECO read +2.5 ps at SS and sign-off -5.6 ps on a usb_in_tready path: the
+# ECO's timing reads its constraints before the parasitics.
 SIGNOFF_SDC  := constraints/func.sdc
+SWAP_MARGIN  ?= 5
 ECO_SWAP_DB  := $(PNR_DIR)/$(DESIGN).eco_swap.odb
 
 $(STAMPS)/eco_swap.md5: FORCE
-	$(call content_stamp,flow/eco.tcl flow/eco_swap.tcl flow/eco_time.tcl $(SIGNOFF_SDC) constraints/common.sdc,$(REPAIR_ENV))
+	$(call content_stamp,flow/eco_signoff.tcl flow/eco_swap.tcl flow/read_corners.tcl $(SIGNOFF_SDC) constraints/common.sdc,SWAP_MARGIN=$(SWAP_MARGIN))
 
 $(ECO_SWAP_DB): $(STAMPS)/eco_swap.md5 $(ECO_DB)
-	INPUT=$(ECO_DB) SPEF=$(PNR_DIR)/eco_signoff.spef SUMMARY=$(PNR_DIR)/eco_signoff.txt SDC=$(SIGNOFF_SDC) \
-	  $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_signoff.log
-	if grep -Eq '^setup [0-9.]+ hold [0-9.]+ free_setup [0-9.]+ free_hold [0-9.]+ ' $(PNR_DIR)/eco_signoff.txt; then \
-	  echo "eco: setup and hold met in the sign-off constraints: $$(cat $(PNR_DIR)/eco_signoff.txt)"; \
-	  cp $(ECO_DB) $@; \
-	else \
-	  INPUT=$(ECO_DB) OUTPUT=$@ SPEF=$(PNR_DIR)/eco_signoff.spef SUMMARY=$(PNR_DIR)/eco_signoff.txt \
-	    SWAPS=$(PNR_DIR)/eco_signoff_swaps.txt ECO_CELLS=0 $(REPAIR_ENV) SDC=$(SIGNOFF_SDC) \
-	    $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/eco_signoff_repair.log || exit 1; \
-	  INPUT=$(ECO_DB) OUTPUT=$@ SWAPS=$(PNR_DIR)/eco_signoff_swaps.txt $(RUN_OPENROAD) flow/eco_swap.tcl 2>&1 \
-	    | tee $(PNR_DIR)/eco_signoff_swap.log || exit 1; \
-	  INPUT=$@ SPEF=$(PNR_DIR)/eco_signoff_after.spef SUMMARY=$(PNR_DIR)/eco_signoff_after.txt SDC=$(SIGNOFF_SDC) \
-	    $(RUN_OPENROAD) flow/eco_time.tcl 2>&1 | tee $(PNR_DIR)/eco_signoff_after.log; \
-	fi
+	INPUT=$(ECO_DB) SPEF=$(PNR_DIR)/eco_after.spef SDC=$(SIGNOFF_SDC) SWAP_MARGIN=$(SWAP_MARGIN) \
+	  SWAPS=$(PNR_DIR)/eco_signoff_swaps.txt $(RUN_OPENROAD) flow/eco_signoff.tcl 2>&1 | tee $(PNR_DIR)/eco_signoff.log
+	INPUT=$(ECO_DB) OUTPUT=$@ SWAPS=$(PNR_DIR)/eco_signoff_swaps.txt $(RUN_OPENROAD) flow/eco_swap.tcl 2>&1 \
+	  | tee $(PNR_DIR)/eco_signoff_swap.log
 
 $(STAMPS)/final.md5: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py,)
