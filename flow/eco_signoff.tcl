@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 if {$setup < $margin} {
+  # Follow the swaps in the global router, without which a swap crashes in its callback;
+  # the routes stand, since eco_swap.tcl makes the swaps in a session of its own
+  global_route -start_incremental
   report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
   repair_timing -setup -sequence vt_swap -setup_margin $margin -repair_tns 100 -max_passes 10000 -skip_last_gasp
   set setup [worst_ps max]
