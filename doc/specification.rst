@@ -909,7 +909,13 @@ budget where it buys nothing.
 
 After routing at the slow corner the skew must be within 50 ps on each clock
 and within 45.5 ps (5% of the period) at the port registers, and the clock
-slew within 60 ps at the typical corner at every clock pin. A tree that meets
+slew within 60 ps at the typical corner at every clock pin. The tree is
+balanced on the placement estimate, and the routed wires move both ends of
+the spread. The ECO stage therefore times the routed tree on its extracted
+parasitics. A leaf whose registers end more than 45 ps after the clock's
+earliest register moves onto the net of a timely leaf within 20 um below the
+same clock gate, and a leaf that starts more than 45 ps before the latest
+takes up to two delay cells ahead of it. A tree that meets
 them needs few hold cells, because a flop's output reaches the next scan
 input with about its clock-to-output delay to spare.
 

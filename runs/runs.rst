@@ -347,3 +347,36 @@ Areas are standard cells without macros, at the stage reached.
      -
      -
      - `full-09 <full-09.rst>`_ (Notes)
+   * - bench-port-figures
+     - top-level testbench at nine clock pairs and directed port cases
+       (``tests/ports/run.sh``), on the RTL of 9d82f5e and 4270ce1
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-port-figures <bench-port-figures.rst>`_
+   * - mutants-out-csum
+     - sign-off's mutants check on the RTL of 64ba937; the one control
+       survivor shown equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants-out-csum <mutants-out-csum.rst>`_
+   * - full-10
+     - fresh clone of 4270ce1 (``in_check`` verdict whatever verify, grid
+       without the M6 mesh pass) through detailed routing; ECO of 6f39cec
+       (late leaves moved, two earlier ECOs stopped), swap pass of c7603b0;
+       ``SIGNOFF FAIL`` on ``ir`` (3.17% / 3.30%) and ``clocks`` (60.6 ps
+       on one pin), every own script passing
+     - +6.2 (SS, extracted)
+     - 0
+     - +29.6 (SS), +11.1 (FF)
+     - 0
+     - 0 (router and deck)
+     - 12,555
+     - `full-10 <full-10.rst>`_

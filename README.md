@@ -8,39 +8,28 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-09.png" alt="Routed layout of release 1.3 (full run 09)" width="480">
+<img src="runs/images/full-10.png" alt="Routed layout of release 1.4 (full run 10)" width="480">
 
 ## Status
 
-Sign-off reads **`SIGNOFF PASS`** on full run 09 (runs/full-09.rst), made
-with one `make signoff RECORD=1` from a fresh clone of commit d94c7af: every
-check of `signoff run signoff/ncm_engine.toml` passed, in the `func` and
-`shift` modes at SS, TT and FF, `signoff/pending` is empty, and every
-script of the project's own passed, the clock check's flop spread
-included. Release 1.3 (below) is the hand-off of this database; the flow,
-constraint and RTL files of the release commit are those of d94c7af. The
-IR drop with the macros' current spread, an estimate of the project's own,
-reads over 3% (a stated weakness). The RTL is frozen (doc/integration.rst,
-RTL freeze) and the outline is fixed with it.
-
-Closed since release 1.2 (full runs 06 and 07): the `core_clk` flop spread
-(59.5 to 45.4 ps against the 50 ps target). The tree is balanced on the
-placement estimate, and the routed clock wires bring its early end about
-20 ps earlier; the ECO stage now measures each clock's register spread on
-its extracted parasitics and puts a delay cell ahead of each leaf whose
-earliest register starts more than 45 ps before the latest. The cells
-between a reset synchronizer's stages now move with the stages, so the MAC
-reset's inverter no longer stands 76 um away. Setup rose to +13.8 ps and
-hold at FF to +10.5 ps.
-
-Full run 07 (runs/full-07.rst) built release 1.2's flow in one clean run
-and repeated full run 06, which had taken three steps on one build folder,
-figure for figure.
+Sign-off reads **`SIGNOFF FAIL`** on full run 10 (runs/full-10.rst): the
+flow from a fresh clone of commit 4270ce1, with the ECO stage of 6f39cec and
+the swap pass of c7603b0, then `signoff run signoff/ncm_engine.toml
+--record` and the project's own scripts of `make signoff`. Every check
+passed in the `func` and `shift` modes at SS, TT and FF except two
+(`failed: ir, clocks`), which now stand in `signoff/pending`: the static IR
+drop, 3.17% on VDD and 3.30% on VSS against 3%, in the channel between the
+parse-bank pairs, and the clock slew at TT, 60.6 ps against 60 on one of
+15,288 clock pins. The block is therefore **not signed off**. Every script
+of the project's own passed, the clock check's flop spread included.
+Release 1.4 (below) is the hand-off of this database. The RTL is frozen
+(doc/integration.rst, RTL freeze) and the outline is fixed with it.
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
 FIFOs in the two east corners, with the MAC-side logic between them. The
-grid has wide M5 stripes over the macros and an M6 mesh over the logic
+grid has M1 and M2 rails, paired M7 straps and, over the macros only, wide
+M5 stripes and M6 straps; the logic draws through the M7 straps above it
 (runs/edge-floorplan-ir.rst). Each clock gate stands at its registers, tree
 buffers stand at the pins they drive, leaf buffers are sized to their loads,
 the memories are clocked early by about their hold time, and the scan chains
@@ -48,50 +37,61 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | **+13.8 ps, met** (+151.7 ps at TT, +192.7 ps at FF) | runs/full-09.rst |
-| Hold at SS, TT and FF | 0 ps | **+25.6, +18.5, +10.5 ps, met**, both modes | runs/full-09.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | -2.3 ps after the tree's repair (estimate), +12.6 ps at global routing after repair | runs/full-09.rst |
-| Static IR drop per rail (sign-off) | at most 3% | 2.64% VDD, 2.68% VSS at 84.5 mW | runs/full-09.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.31% VDD, 4.34% VSS (2.74% / 2.82% with the macros tied, ngspice) | runs/full-09.rst (`make ir-screen`) |
-| Clock slew at TT | 60 ps | **31.6 ps**, 0 of 15,291 pins over | runs/full-09.rst |
-| Port-register skew at SS | 45.5 ps | 10.4 ps on `core_clk`, 8.7 ps on `mac_clk` | runs/full-09.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | **45.4 ps** on `core_clk`, **21.1 ps** on `mac_clk` (33.7 and 23.3 ps on the placement estimate, 62.7 and 21.3 ps extracted before the ECO) | runs/full-09.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +13.5 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 189 hold cells on those paths | runs/full-09.rst |
-| Pin slew at SS | 320 ps | **0 pins over**, worst 312.5 ps | runs/full-09.rst |
-| Router violations, DRC, LVS | 0 | 0, 0 (92 of 459 windows), clean | runs/full-09.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-09.rst |
-| GDS above M7 | none | none (own check) | runs/full-09.rst |
-| SLVT share | at most 28% of cells | 6.9% of 91,664 routed cells | runs/full-09.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 8.85%, M7 24.63% | runs/full-09.rst |
-| Starting utilization | 56% | 56.32% at the floorplan, 63.16% final | runs/full-09.rst |
+| Setup at SS, routed and extracted | 0 ps | **+6.2 ps, met** (+147.5 ps at TT, +182.9 ps at FF) | runs/full-10.rst |
+| Hold at SS, TT and FF | 0 ps | **+29.6, +18.9, +11.1 ps, met**, both modes | runs/full-10.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | -5.7 ps after the tree's repair (estimate), +16.2 ps at global routing after repair | runs/full-10.rst |
+| Static IR drop per rail (sign-off) | at most 3% | **3.17% VDD, 3.30% VSS, missed** at 84.0 mW (pending) | runs/full-10.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | not measured on this layout (release 1.3: 4.31% / 4.34%) | runs/full-09.rst |
+| Clock slew at TT | 60 ps | **60.6 ps, missed** on 1 of 15,288 pins (pending) | runs/full-10.rst |
+| Port-register skew at SS | 45.5 ps | 16.9 ps | runs/full-10.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | **35.7 ps** on `core_clk`, **18.9 ps** on `mac_clk` (43.7 ps on the estimate, 99.9 ps extracted before the ECO) | runs/full-10.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +12.2 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 223 hold cells on those paths | runs/full-10.rst |
+| Pin slew at SS | 320 ps | **0 pins over** | runs/full-10.rst |
+| Router violations, DRC, LVS | 0 | 0, 0, clean | runs/full-10.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-10.rst |
+| GDS above M7 | none | none (own check) | runs/full-10.rst |
+| SLVT share | at most 28% of cells | 5.9% of 90,799 routed cells | runs/full-10.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 7.65%, M7 24.63% | runs/full-10.rst |
+| Grid against its plan | strap pairs as planned, no M3 to M6 supply metal over the logic | 47 pairs, 0 um over the logic (own check and power-grid stage) | runs/full-10.rst |
+| Starting utilization | 56% | 56.35% at the floorplan, 63.01% final | runs/full-10.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,395 at DESC_DEPTH 16 (sign-off's count) | runs/full-09.rst (`runs/signoff.csv`) |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-09.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,354 at DESC_DEPTH 16 (sign-off's count) | runs/full-10.rst (`runs/signoff.csv`) |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-10.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/mutants-out-csum.rst, `make ci` |
 
 The coverage figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in full run 09
-(99.81% lines, 99.165% branches, every mutant caught). Since 6ffb841 the
-mutants check draws another sample, and its one survivor, in `out_csum`, is
-equivalent (runs/mutants-out-csum.rst).
+sign-off's `coverage` and `mutants` checks passed again in full run 10. The
+mutants check's one control survivor, in `out_csum`, is equivalent
+(runs/mutants-out-csum.rst).
 
 Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- Static IR drop: sign-off reads 2.68% on VSS, within 3%. With each upright
-  bank's current spread over its M4 stripes instead of tied to one node, the
-  drop reads 4.31% on VDD and 4.34% on VSS, in the channel between the
-  parse-bank pairs at the banks' north end (166.3, 86.1 um), 84 um from the
-  south edge (full run 09, runs/full-09.rst); the chip top inherits more
-  than sign-off's figure.
+- Static IR drop: sign-off reads 3.17% on VDD and 3.30% on VSS, over 3%,
+  in the channel between the parse-bank pairs at the banks' north end
+  (166.3, 86.1 um), listed in `signoff/pending`. The spread estimate
+  (`make ir-screen`) was not run on this layout; on release 1.3 it read
+  4.31% / 4.34%, so the chip top inherits more than sign-off's figure.
 - The timing models that `make handoff` writes carry no derates. The least
-  port hold margin in the flat timer is 10.2 ps at FF, on the USB inputs
-  (release 1.2: 4.6 ps, release 1.1: 7.2 ps); doc/integration.rst gives the
-  figures per corner.
+  port hold margin in the flat timer is 16.7 ps at FF, on the USB inputs;
+  doc/integration.rst gives the figures per corner.
+- The ECO's own timing reads its constraints before the parasitics, so its
+  port delays rest on the placement estimate's mean clock arrival (8 ps of
+  setup on a USB input path in full run 10); the swap pass after it times
+  as sign-off does.
+- The top-level bench's model of a block's state is approximate around
+  timeouts, resets and frames in flight, so its random run changes settings
+  under an open block only with timeout 0 and no reset in the round. A
+  configuration packet that waits behind a pending response is applied at
+  its last beat in the model, and no run meets that case. The bench holds
+  the twelve runs that sign-off allows.
+- The port measurements of `tests/ports/` run outside CI. At `core_clk`
+  2.5 and 5 ns against `mac_clk` 1 ns the bench's `reset_core` run fails on
+  its own 64-cycle window for the abort beat (runs/bench-port-figures.rst).
 - No bench reached the OUT walker's last row (0x1FF) until
   `tests/unit/run_out_walker.sh`. It checks every row that the walker reads
   against the rows of its reference walk, and it catches each of eight mutant
@@ -167,7 +167,8 @@ them.
 `make help` lists the stages. `make place` runs the platform script,
 synthesis, floorplan, power grid and placement; `make cts`, `make grt`,
 `make route`, `make eco` and `make final` continue through the clock trees,
-global routing, detailed routing, the ECO stage and fill to
+global routing, detailed routing, the ECO stage, a swap pass in the sign-off
+constraints and fill to
 `build/flow/final.odb` and `build/flow/final.gds`. Each stage writes a
 checkpoint under `build/` and runs again only when the content of its inputs
 changes. Set `NUM_THREADS` to pin the thread count (8 by default).
@@ -182,15 +183,22 @@ the slew limit on the extracted parasitics gets, before `repair_design`
 (which sizes by its own estimate of the wire and so misses routes that run
 round a macro), a buffer of its own for its loads across a macro, or else a
 strong buffer beside its driver. A clock whose registers spread over 45 ps
-on the extracted parasitics gets delay cells ahead of the leaves at its
-early end, at most two a leaf, since the tree is balanced on the placement
-estimate and the routed wires move its early end. Before each incremental route
+on the extracted parasitics has each leaf whose registers end more than
+45 ps after the clock's earliest moved onto the net of a timely leaf within
+20 um below the same clock gate, and then gets delay cells ahead of the
+leaves at its early end, at most two a leaf, since the tree is balanced on
+the placement estimate and the routed wires move both ends. Before each incremental route
 the stage removes the wires of nets that meet a pin on a gcell edge, which
 stopped earlier cell ECOs (DRT-1231). The stage makes up to `ECO_ROUNDS`
 rounds (2 by default): a further round starts from the last round's
 extraction only while one of its figures (setup, hold, slew, capacitance)
 is missed, and each earlier round keeps its figures in
-`build/flow/eco_roundN.txt`.
+`build/flow/eco_roundN.txt`. The ECO's timing reads the flow's constraints
+before the parasitics, so its port delays take the mean register clock
+arrival of the placement estimate. The swap pass (`flow/eco_signoff.tcl`)
+reads the last extraction first and then `constraints/func.sdc`, as
+sign-off does, and swaps threshold voltages towards 5 ps of setup
+(`SWAP_MARGIN`) only while hold stays met.
 
 ## Sign-off
 
@@ -231,82 +239,34 @@ netlist and chain list, and the stack script. Each check is seen to fail on
 a spoiled copy. doc/integration.rst gives the pins, clocks, resets, port
 budgets, scan and supply, and which run made each figure.
 
-## Release 1.3
+## Release 1.4
 
 | Item | Value |
 |---|---|
-| Version | 1.3, **signed off** (`SIGNOFF PASS`), every own script passing |
-| Database | full run 09: `make signoff RECORD=1` in one step from a fresh clone of d94c7af (runs/full-09.rst) |
-| Release commit | tag `v1.3`, the commit that carries this section; between d94c7af and it only records, docs and `runs/signoff.csv` changed (through the merge commit f43020a), and no flow, constraint or RTL file |
-| Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; `make signoff` ended with exit status 0, every own script and simulation passing |
-| Hand-off views | `make handoff` (4 threads) on that database: every view written, every check passed and every bad input failed as intended (runs/full-09.rst) |
-| Figures | `runs/signoff.csv`, written by full run 09's `--record` |
+| Version | 1.4, **not signed off** (`ir` and `clocks` pending) |
+| Database | full run 10 (runs/full-10.rst): placement to detailed routing from a fresh clone of 4270ce1, the ECO of 6f39cec, the swap pass and final database of c7603b0 |
+| Release commit | the commit that carries this section; after c7603b0 only records, docs and `runs/signoff.csv` changed |
+| Sign-off | `SIGNOFF FAIL ncm_engine (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`; every own script and simulation passed |
+| Hand-off views | `make handoff` (3 threads) on that database: every view written, every check passed and every bad input failed as intended (runs/full-10.rst) |
+| Figures | `runs/signoff.csv`, written by full run 10's `--record` |
 
-Release 1.3 is handed over with `signoff/pending` empty. The known
-weaknesses above apply to the release.
+Release 1.4 carries the mended `in_check` and the grid without the M6 mesh
+pass, and is handed over with the two misses of `signoff/pending`: static
+IR drop 3.17% / 3.30% against 3%, and clock slew 60.6 ps against 60 ps at
+TT on one pin. Release 1.3 below is signed off but judges a frame by the
+live verify setting as well as by its block's copy. The known weaknesses
+above apply to release 1.4.
 
-## Release 1.2 (superseded by 1.3)
+## Earlier releases
 
-| Item | Value |
-|---|---|
-| Version | 1.2, **signed off** (`SIGNOFF PASS`) |
-| Database | full run 07: `make signoff RECORD=1` in one step from a fresh clone of 5261862 (runs/full-07.rst), equal in every figure to full run 06, which took three steps on one build folder (runs/full-06.rst) |
-| Release commit | tag `v1.2` (b979008); between 5261862 and it only records, docs and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
-| Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
-| Hand-off views | `make handoff` on full run 06's database: every view written and every check passed (runs/full-06.rst); not rerun on full run 07's |
-| Figures | `runs/signoff.csv` held full run 06's figures, written by its `--record`, the same line for line in full run 07; since release 1.3 it holds full run 09's |
+| Release | Database | Verdict | Release commit |
+|---|---|---|---|
+| 1.3 | full run 09 (runs/full-09.rst), flow of d94c7af | `SIGNOFF PASS`, every own script passing | 9d82f5e |
+| 1.2 | full run 07 (runs/full-07.rst), flow of 5261862 | `SIGNOFF PASS`; own clock check failed (`core_clk` flop spread 59.5 ps) | b979008 |
+| 1.1 | full run 05 (runs/full-05.rst), flow of d0b91de | `SIGNOFF OPEN` (slack, clocks, electrical) | 3aec942 |
+| 1.0 | full run 04 with the hold ECO (runs/release-1.0.rst) | `SIGNOFF OPEN` (slack, clocks, electrical) | 79ed744 |
 
-Release 1.2 is handed over with `signoff/pending` empty. From the project's
-own checks, the `core_clk` flop spread reads 59.5 ps against 50 ps. The
-known weaknesses above apply to the release.
-
-## Release 1.1 (superseded by 1.2 and 1.3)
-
-| Item | Value |
-|---|---|
-| Version | 1.1, **not signed off** |
-| Database | full run 05: `make signoff RECORD=1` from a clean checkout of commit d0b91de (runs/full-05.rst) |
-| Release commit | tag `v1.1` (3aec942); between d0b91de and it only records, docs, `signoff/pending` and `runs/signoff.csv` changed, and no flow, constraint or RTL file |
-| Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the `core_clk` flop spread |
-| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/full-05.rst) |
-| Figures | `runs/signoff.csv` held full run 05's figures, written by its `--record`; release 1.2 replaced them with full run 06's |
-
-Release 1.1 is handed over with these misses, from `signoff/pending`:
-
-- hold -0.098 ps at FF on one scan hop of `g_stream[0]` slot 5;
-- clock slew 99.0 ps at TT on 16 of 15,291 clock pins (branches whose
-  buffer stands west of the first parse-bank pair and whose registers lie in
-  the channel between the pairs);
-- 4 pins over the 320 ps slew limit at SS, worst 340.7 ps;
-
-and, from the project's own checks, the `core_clk` flop spread of 71.9 ps
-against 50 ps. The known weaknesses above apply to the release.
-
-## Release 1.0 (superseded by 1.1, 1.2 and 1.3)
-
-| Item | Value |
-|---|---|
-| Version | 1.0, **not signed off** |
-| Commit | 79ed744, tag `v1.0` |
-| Database | `make signoff RECORD=1` from a clean checkout at the release commit (runs/release-1.0.rst); the same final database as full run 04 with the hold ECO (runs/full-04-eco.rst), which had been made in two steps |
-| Sign-off | `SIGNOFF OPEN ncm_engine (not signed off): 25 passed; open: slack, clocks, electrical`; `make signoff` ends with `a part failed`: the own clock check, on the flop spread |
-| Hand-off views | `make handoff` on that database: every view written and every check passed (runs/release-1.0.rst) |
-| Figures | the release run's `--record` wrote `runs/signoff.csv` again, unchanged; since release 1.1 the file holds full run 05's figures |
-
-Release 1.0 was handed over with these misses, from its `signoff/pending`:
-
-- setup -143.4 ps at SS on 131 endpoints (the OUT reader's `read_slot`
-  select into `out_data`, across the parse-bank row);
-- clock slew 157.7 ps at TT on 36 of 15,291 clock pins (the `g_stream[1]`
-  slot-4 branch routed around the second bank pair);
-- 91 pins over the 320 ps slew limit at SS, worst 457 ps (nets across the
-  parse-bank row);
-
-and, from the project's own checks, the flop spread of 106.1 ps on
-`core_clk` and 70.0 ps on `mac_clk` against 50 ps; its IR drop with the
-macros' current spread read 4.66% (runs/full-04.rst).
-
-The release run at commit 79ed744 made the same placed and routed DEF files
-and the same final database as full run 04 and its ECO, and sign-off read
-the same figures; its hand-off views are the same files as those of the
-earlier hand-off (runs/release-1.0.rst).
+Releases 1.0 to 1.3 have the M6 mesh pass in `flow/pdn.tcl` (the pieces it
+left beside the macros), and their `in_check` judges a frame by the live
+verify setting as well as by its block's copy. Their grid is built by
+`flow/pdn.tcl` at their release commits.
