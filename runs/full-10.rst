@@ -249,6 +249,9 @@ Notes
   clock-tree stage put ahead of them on the placement estimate.
 - The clock slew miss (60.6 ps on ``u_tx_fifo.u_write.side_hold[1]``) was
   not examined in this run.
+- A second sign-off of the unswapped final database, started as a fallback
+  while the swap pass was written, was stopped before its verdict when the
+  swap pass rewrote the final database.
 - The first ECO's 99.9 ps spread against 43.7 ps on the estimate shows that
   the tree stage's estimate misses long branch wires; the tree was not
   changed in this run.
