@@ -748,10 +748,14 @@ proc macro_boxes {block} {
 # the tree, and the leaf balancing that follows evens out what is left. Buffers and gates
 # across a macro stay where they are: in a trial on full run 05's placement, copies for
 # them zig-zagged the statistics block's branch over the first bank pair and made its
-# leaves 35 ps late. Returns the number of copies.
-proc split_clock_nets {} {
+# leaves 35 ps late. Registers more than reach (um, by Manhattan distance) from their
+# buffer get a copy in the same way: in full run 10 the builder hung one register of the
+# TX FIFO's write side 88 um from the leaf of its eight neighbours, whose wire reached it at
+# 60.6 ps of clock slew at TT against 60. Returns the number of copies.
+proc split_clock_nets {reach} {
   set block [ord::get_db_block]
   set macros [macro_boxes $block]
+  set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set buffers {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
@@ -776,7 +780,7 @@ proc split_clock_nets {} {
       lassign [$iterm getAvgXY] ok x y
       set load [[$iterm getInst] getMaster]
       if {![$load isBlock] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DHL|DLL)} [$load getName]] &&
-          [across_macro $macros $dx $dy $x $y]} {
+          ([across_macro $macros $dx $dy $x $y] || abs($x - $dx) + abs($y - $dy) > $limit)} {
         lappend far [list $iterm $x $y]
       } else {
         incr near
@@ -804,14 +808,14 @@ proc split_clock_nets {} {
     $copy setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     incr copies
-    puts [format "cts: %s drove %d of its %d loads across a macro; %s takes them at (%.1f, %.1f)" \
+    puts [format "cts: %s drove %d of its %d loads across a macro or far away; %s takes them at (%.1f, %.1f)" \
       [$inst getName] [llength $far] [expr {[llength $far] + $near}] $name \
       [expr {double($cx) / [$block getDbUnitsPerMicron]}] [expr {double($cy) / [$block getDbUnitsPerMicron]}]]
   }
   if {$copies > 0} {
     global_connect
   }
-  puts "cts: $copies clock buffers copied for $moved_pins loads across a macro"
+  puts "cts: $copies clock buffers copied for $moved_pins loads across a macro or over $reach um away"
   return $copies
 }
 

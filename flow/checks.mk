@@ -54,7 +54,7 @@ own-checks:
 # Bad inputs: copies of the final layout and floorplan, each spoiled in one way. They are
 # made afresh on every run, with no rule on the layout files, so that asking for them never
 # starts the flow that builds those files.
-OWN_BAD_CASES := slvt m7_straps m6_straps no_tree clock_pin
+OWN_BAD_CASES := slvt m7_straps m6_straps no_mesh no_tree clock_pin
 
 own-bad-inputs: $(PLATFORM_DONE)
 	@mkdir -p $(OWN_BAD)
@@ -86,8 +86,10 @@ own-checks-bad: own-bad-inputs
 	  $(call own_strap_share,$(OWN_BAD)/m7_straps.odb) || status=1; \
 	$(OWN_RUN) --expect-fail 'M6 [0-9.]+% is over 25%' strap_share $(OWN_BAD)/strap_share_m6.txt \
 	  $(call own_strap_share,$(OWN_BAD)/m6_straps.odb) || status=1; \
-	$(OWN_RUN) --expect-fail 'VDD M6 supply metal over the logic' grid_plan $(OWN_BAD)/grid_plan_m6.txt \
+	$(OWN_RUN) --expect-fail 'VDD M6 supply metal over the logic off the mesh rows' grid_plan $(OWN_BAD)/grid_plan_m6.txt \
 	  $(call own_grid_plan,$(OWN_BAD)/m6_straps.odb) || status=1; \
+	$(OWN_RUN) --expect-fail 'VSS M6 mesh rows with under [0-9.]+ um over the logic' grid_plan $(OWN_BAD)/grid_plan_no_mesh.txt \
+	  $(call own_grid_plan,$(OWN_BAD)/no_mesh.odb) || status=1; \
 	$(OWN_RUN) --expect-fail 'M7 straps at [0-9]+ edges, plan [0-9]+ at other' grid_plan $(OWN_BAD)/grid_plan_m7.txt \
 	  $(call own_grid_plan,$(OWN_BAD)/m7_straps.odb) || status=1; \
 	$(OWN_RUN) --expect-fail '80/0 \(M8\): 1\)' gds_layers $(OWN_BAD)/gds_layers_m8.txt \

@@ -120,7 +120,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers \
   -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load
 source [file join [file dirname [info script]] balance_gates.tcl]
 draw_clock_buffers 10 6
-split_clock_nets
+split_clock_nets 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 size_clock_buffers $buffers 35 2

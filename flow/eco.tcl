@@ -18,16 +18,18 @@ if {$cells_mode ni {0 1 hold}} {
 }
 set with_cells [expr {$cells_mode ne "0"}]
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
 
-# Time both corners with the parasitics that eco_time.tcl extracted from this database
+# Time both corners with the parasitics that eco_time.tcl extracted from this database,
+# read before the constraints as sign-off does, since the port delays take the mean
+# register clock arrival when the constraints are read
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set summary [open $::env(SUMMARY)]
 set figures [gets $summary]
 close $summary

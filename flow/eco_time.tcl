@@ -26,16 +26,18 @@ if {[llength $unrouted] > 0} {
 }
 puts "eco_time: every net of two or more pins has a routed wire"
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
+
+# Read the constraints after the parasitics, as sign-off does: the port delays take the
+# mean register clock arrival when the constraints are read
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
 # Worst slack in ps (the command gives seconds)
 proc worst_ps {min_max} {

@@ -1,9 +1,9 @@
 # Power grid against its plan
 
-# Over the logic the grid has M1 and M2 rails, single-cut stacks and the M7 strap pairs
-# of flow/straps.tcl. Supply metal on M3 to M6 lies only over the macros, where the macro
-# grid joins their M4 pins to the M7 straps, and its M6 straps may run up to 1 um past a
-# macro's edge to reach a strap there. Beside a macro at the core's east edge, pdngen
+# Over the logic the grid has M1 and M2 rails, single-cut stacks, the M7 strap pairs and
+# the M6 mesh of flow/straps.tcl. Other supply metal on M3 to M6 lies only over the macros,
+# where the macro grid joins their M4 pins to the M7 straps, and its M6 straps may run up to
+# 1 um past a macro's edge to reach a strap there. Beside a macro at the core's east edge, pdngen
 # feeds the rails that the macro cuts off with a narrow M7 bar. Via pads and DRC fill
 # patches are not counted.
 source [file join [file dirname [info script]] straps.tcl]
@@ -94,6 +94,18 @@ proc grid_plan {block} {
       [expr {round(($x + $::strap_width + $::strap_spacing) * $dbu)}]
   }
 
+  # Plan the mesh rows on the M6 track grid
+  set m6 [$tech findLayer M6]
+  set track_grid [$block findTrackGrid $m6]
+  if {$track_grid eq "NULL"} {
+    error "no M6 track grid"
+  }
+  set track_ys [$track_grid getGridY]
+  set track_pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+  set mesh_dbu [expr {round($::mesh_width * $dbu)}]
+  set core_y0 [expr {double([$core yMin]) / $dbu}]
+  set core_y1 [expr {double([$core yMax]) / $dbu}]
+
   # Measure each net's straps
   set m7 [$tech findLayer M7]
   set figures {}
@@ -105,7 +117,12 @@ proc grid_plan {block} {
       lappend faults "no net $net_name"
       continue
     }
-    set logic_length [dict create M3 0 M4 0 M5 0 M6 0]
+    set rows [dict create]
+    foreach y [mesh_rows $net_name $core_y0 $core_y1 $dbu [lindex $track_ys 0] $track_pitch] {
+      dict set rows $y 0
+    }
+    set off_plan 0
+    set logic_length [dict create M3 0 M4 0 M5 0]
     set straps 0
     set bars 0
     foreach swire [$net getSWires] {
@@ -127,12 +144,43 @@ proc grid_plan {block} {
             lappend faults [format "%s M7 strap at x %.3f um ends inside the die" \
               $net_name [expr {double([$box xMin]) / $dbu}]]
           }
+        } elseif {$layer_name eq "M6"} {
+          # Over the logic, M6 is a mesh strap on a planned row of its net, or off the plan
+          set length [outside_macros $box $grown]
+          if {$length == 0} {
+            continue
+          }
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {[$box yMax] - [$box yMin] == $mesh_dbu && [$box xMax] - [$box xMin] > $mesh_dbu &&
+              [dict exists $rows $centre]} {
+            dict incr rows $centre $length
+          } else {
+            incr off_plan $length
+          }
         } elseif {[dict exists $logic_length $layer_name]} {
           dict incr logic_length $layer_name [outside_macros $box $grown]
         }
       }
     }
-    lappend figures "$net_name $straps M7 straps and $bars narrow bars"
+    set mesh_length 0
+    set missing {}
+    dict for {y length} $rows {
+      incr mesh_length $length
+      if {$length < round($::m7_pitch * $dbu)} {
+        lappend missing [format %.3f [expr {double($y) / $dbu}]]
+      }
+    }
+    lappend figures "$net_name $straps M7 straps and $bars narrow bars" \
+      [format "%s M6 mesh %d rows, %.1f um over the logic" $net_name [dict size $rows] \
+        [expr {double($mesh_length) / $dbu}]]
+    if {[llength $missing] > 0} {
+      lappend faults [format "%s M6 mesh rows with under %.2f um over the logic: %d of %d, at y %s um" \
+        $net_name $::m7_pitch [llength $missing] [dict size $rows] [join [lrange $missing 0 4] {, }]]
+    }
+    if {$off_plan > 0} {
+      lappend faults [format "%s M6 supply metal over the logic off the mesh rows, %.1f um (plan 0)" \
+        $net_name [expr {double($off_plan) / $dbu}]]
+    }
     dict for {layer_name length} $logic_length {
       if {$length > 0} {
         lappend faults [format "%s %s supply metal over the logic, %.1f um (plan 0)" \
@@ -149,6 +197,6 @@ proc grid_plan {block} {
       "M7 straps at [llength $drawn] edges, plan [llength $planned] at other edges"]
   }
   lappend figures "plan [expr {[llength $planned] / 2}] pairs" \
-    "M3 to M6 supply metal over the logic [expr {[llength $faults] == 0 ? {0 um} : {see faults}}]"
+    "other M3 to M6 supply metal over the logic [expr {[llength $faults] == 0 ? {0 um} : {see faults}}]"
   return [list $figures $faults]
 }

@@ -24,8 +24,7 @@ source [file join [file dirname [info script]] straps.tcl]
 set core_width [to_um [expr {[$core xMax] - [$core xMin]}]]
 set m7_offset [strap_offset [to_um [$core xMin]] $core_width]
 
-# Build the core grid: rails on every row and M7 straps to the die edge. The logic draws
-# through the straps above it only, and M6 over the logic is left to signals.
+# Build the core grid: rails on every row and M7 straps to the die edge
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -35,6 +34,24 @@ add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing 
 # Join the rails to M7 through single-cut stacks, to keep the pads on M3 to M6 small
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -max_rows 1 -max_columns 1
+
+# Tie the M7 straps together over the logic with the M6 mesh of flow/straps.tcl, so that
+# the current of the logic between the macros spreads over more straps. The mesh is a grid
+# of its own, built in the same pdngen call as the core grid: a second call finds the
+# stacks of the first on the mesh's rails and draws no mesh over the rows, and with the
+# mesh straps in the core grid itself pdngen stopped with PDN-0179 (channels it could not
+# repair). pdngen stops the straps at the macros, where the macro grid below takes over,
+# and the V6 cuts are spaced as in that grid.
+define_pdn_grid -name mesh -voltage_domains CORE
+foreach net_name {VDD VSS} {
+  foreach offset [dict get $mesh_offsets $net_name] {
+    add_pdn_stripe -grid mesh -layer M6 -nets $net_name -width $mesh_width \
+      -pitch $mesh_pitch -offset $offset -snap_to_grid
+  }
+}
+add_pdn_stripe -grid mesh -layer M7 -width $strap_width -spacing $strap_spacing \
+  -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
+add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Connect the upright SRAMs. Their M4 supply stripes run east-west, parallel to M6, so M5
 # stripes cross them and M6 straps over each macro join the M5 stripes to the M7 straps.

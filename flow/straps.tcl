@@ -40,3 +40,30 @@ proc pairs_over {pairs low high} {
   }
   return $count
 }
+
+# M6 mesh over the logic: horizontal straps of the widest M6 width that clears the other
+# net's via-stack pads on the rails 0.27 um away, each centred on a rail of its own net.
+# The pattern repeats every 8.64 um, a whole number of rows (0.54 um per rail pair) and of
+# M6 tracks (0.064 um), so that every strap lies on the rail and within 4 nm of a track,
+# where pdngen snaps it. Two straps of each net per 8.64 um take about 20% of the M6 tracks
+# over the logic. Offsets count from the core's south edge to a strap's centre; the rails
+# there alternate VSS, VDD every 0.27 um, starting with VSS.
+set mesh_width 0.288
+set mesh_pitch 8.64
+set mesh_offsets {VSS {0.54 4.32} VDD {1.89 6.75}}
+
+# Centres of the mesh straps of one net in dbu, for a core from core_start to core_end (um;
+# pdngen also draws a strap centred on the core's north edge), each snapped to the nearest
+# track of an M6 track grid that starts at track_start with the given pitch (dbu)
+proc mesh_rows {net_name core_start core_end dbu track_start track_pitch} {
+  set rows {}
+  foreach offset [dict get $::mesh_offsets $net_name] {
+    for {set y [expr {$core_start + $offset}]} {$y <= $core_end + 1e-6} \
+        {set y [expr {$y + $::mesh_pitch}]} {
+      set centre [expr {round($y * $dbu)}]
+      set track [expr {round(double($centre - $track_start) / $track_pitch)}]
+      lappend rows [expr {$track_start + $track * $track_pitch}]
+    }
+  }
+  return [lsort -integer $rows]
+}

@@ -83,7 +83,7 @@ switch $case {
     puts "bad_input: added $added VDD straps on M7, one midway between every two strap pairs"
   }
   m6_straps {
-    # Add M6 straps across the whole core, 2.72 um apart; the grid has M6 only over the macros
+    # Add M6 straps across the whole core, 2.72 um apart, off the rows of the grid's mesh
     set layer [$tech findLayer M6]
     set added 0
     for {set y [expr {[$core yMin] + round(1.36 * $dbu)}]} {$y < [$core yMax] - round(0.544 * $dbu)} {incr y [expr {round(2.72 * $dbu)}]} {
@@ -91,6 +91,22 @@ switch $case {
       incr added
     }
     puts "bad_input: added $added VDD straps on M6 across the core, 2.72 um apart"
+  }
+  no_mesh {
+    # Take out the VSS mesh over the logic: every VSS strap on M6 of the mesh's width
+    set layer [$tech findLayer M6]
+    set width [expr {round(0.288 * $dbu)}]
+    set removed 0
+    foreach swire [[$block findNet VSS] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer && [$box yMax] - [$box yMin] == $width &&
+            [$box xMax] - [$box xMin] > $width} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+    puts "bad_input: removed $removed VSS mesh straps on M6"
   }
   no_tree {
     # Take out every buffer and inverter on the clock networks, parents first, handing
