@@ -808,9 +808,9 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 and M2 rails on every row. Vertical M7 straps cross the rails
-and join them through single-cut via stacks, and the logic draws through the
-straps above it. Over the macros, M6 straps join the macro grid to the M7
-straps. VDD and VSS straps are paired, and together they take at most 25% of
+and join them through single-cut via stacks, and horizontal M6 straps over the
+logic tie the M7 straps together. Over the macros, M6 straps join the macro
+grid to the M7 straps. VDD and VSS straps are paired, and together they take at most 25% of
 the tracks on M6 and on M7. The block's supply pins are the M7 strap ends at
 the north and south edges only, and sign-off feeds the grid where the chip
 top does.
@@ -860,11 +860,23 @@ over 3%, the drop that the chip top inherits is stated as a weakness.
 
 Over each macro, M5 stripes cross its M4 supply pins, and M6 straps join
 them to the M7 straps, with via arrays at every crossing. An M6 strap may run
-up to 1 um past the macro's edge to reach an M7 strap there. Over the logic,
-M3 to M6 carry no supply metal other than the pads of the via stacks, so the
-MAC-side logic in the east strip draws through its own M7 straps, and M6 is
-left to signals. The power-grid stage compares the grid with this plan (the
-strap pairs at their planned edges over the full height, and no M3 to M6
+up to 1 um past the macro's edge to reach an M7 strap there.
+
+Over the logic, the M6 mesh ties the M7 straps together, so that the current
+of the logic between the macros (the channel between the parse-bank pairs,
+the east strip) spreads over more straps than those above it. Each mesh strap
+is 0.288 um wide and centred on a rail of its own net, so that it covers no
+via stack of the other net, whose pads stand on the rails 0.27 um away. Two
+straps of each net repeat every 8.64 um, which is 16 rail pairs and 135 M6
+tracks, so every strap lies within 4 nm of a track, where it is snapped.
+pdngen builds the mesh as a grid of its own, in the same call as the core
+grid, and stops it at the macros: a second call finds the via stacks of the
+first on the mesh's rails and draws no mesh over the rows. Together with the
+macro grid the mesh takes about 21% of the M6 tracks. M3 to M5 carry no
+supply metal over the logic other than the pads of the via stacks. The
+power-grid stage compares the grid with this plan (the strap pairs at their
+planned edges over the full height, every mesh row with metal over the
+logic, M6 supply metal over the logic only on the mesh rows, and no M3 to M5
 supply metal over the logic) and fails on any difference.
 
 The via stacks leave pads on M3 to M6 at each rail under a strap. Where the
@@ -898,7 +910,8 @@ branch that spans a bank pair is the one above the split, into a few buffer
 pins, and not a leaf into registers. Where a buffer still drives registers on
 both sides of a macro, the registers across the macro get a copy of the
 buffer of their own at their centre, fed from the same net, so that no leaf
-wire runs round a bank. A clock gate whose registers stay late after the
+wire runs round a bank; registers more than 40 um from their buffer get one
+in the same way. A clock gate whose registers stay late after the
 balancing hangs higher on the free-running tree, and a leaf buffer that also
 drives other buffers takes its balancing delay ahead of its registers alone.
 Leaf buffers are sized to what their

@@ -28,9 +28,9 @@ Release 1.4 (below) is the hand-off of this database. The RTL is frozen
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
 FIFOs in the two east corners, with the MAC-side logic between them. The
-grid has M1 and M2 rails, paired M7 straps and, over the macros only, wide
-M5 stripes and M6 straps; the logic draws through the M7 straps above it
-(runs/edge-floorplan-ir.rst). Each clock gate stands at its registers, tree
+grid has M1 and M2 rails, paired M7 straps, an M6 mesh over the logic that
+ties the M7 straps together (runs/mesh-grid-trials.rst), and, over the
+macros only, wide M5 stripes and M6 straps (runs/edge-floorplan-ir.rst). Each clock gate stands at its registers, tree
 buffers stand at the pins they drive, leaf buffers are sized to their loads,
 the memories are clocked early by about their hold time, and the scan chains
 keep each gate's registers together (runs/clock-tree-trials.rst).
@@ -193,12 +193,12 @@ stopped earlier cell ECOs (DRT-1231). The stage makes up to `ECO_ROUNDS`
 rounds (2 by default): a further round starts from the last round's
 extraction only while one of its figures (setup, hold, slew, capacitance)
 is missed, and each earlier round keeps its figures in
-`build/flow/eco_roundN.txt`. The ECO's timing reads the flow's constraints
-before the parasitics, so its port delays take the mean register clock
-arrival of the placement estimate. The swap pass (`flow/eco_signoff.tcl`)
-reads the last extraction first and then `constraints/func.sdc`, as
-sign-off does, and swaps threshold voltages towards 5 ps of setup
-(`SWAP_MARGIN`) only while hold stays met.
+`build/flow/eco_roundN.txt`. The ECO's timing reads the parasitics before
+the flow's constraints, as sign-off does, since the port delays take the
+mean register clock arrival when the constraints are read. The swap pass
+(`flow/eco_signoff.tcl`) times the last extraction in
+`constraints/func.sdc`, as sign-off does, and swaps threshold voltages
+towards 5 ps of setup (`SWAP_MARGIN`) only while hold stays met.
 
 ## Sign-off
 
@@ -212,7 +212,7 @@ cover what the command does not measure:
 | `make own-checks`: utilization | 56% at the floorplan, the final figure reported |
 | `make own-checks`: SLVT share | at most 28% of cells |
 | `make own-checks`: strap share | at most 25% of the tracks on M6 and on M7 |
-| `make own-checks`: grid plan | the M7 strap pairs at their planned edges over the full height, no M3 to M6 supply metal over the logic (also checked by the power-grid stage) |
+| `make own-checks`: grid plan | the M7 strap pairs at their planned edges over the full height, every M6 mesh row with metal over the logic, M6 supply metal over the logic only on the mesh rows, no M3 to M5 supply metal over the logic (also checked by the power-grid stage) |
 | `make own-checks`: GDS layers | no shape above M7 or on a layer outside the seven-metal map |
 | `make own-checks`: clock tree | flop spread at most 50 ps on each clock; insertion delay and skew overall and at the port registers reported |
 | `tests/scan_shift/run.sh` | a pattern shifted through each of the 16 chains comes out unchanged |
