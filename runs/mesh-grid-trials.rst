@@ -8,9 +8,11 @@ end of the channel between the parse-bank pairs (runs/full-10.rst). The
 plan asks for horizontal M6 straps over the logic that tie the M7 straps
 together, each on a rail of its own net, within 25% of the M6 tracks. These
 trials find a mesh that pdngen draws and judge it on full run 10's layout
-before a full run. They were run by hand at commit 24b7a26 with a trial
-variant of ``flow/pdn.tcl`` (mesh offsets and pitch from the environment),
-4 threads each.
+before a full run. They were run by hand on commit 24b7a26 with a trial
+variant of ``flow/pdn.tcl`` that took the mesh's offsets and pitch from the
+environment, 4 threads each. The grid of candidate T3 is that of
+``flow/pdn.tcl`` and ``flow/straps.tcl`` at a5c34a8; T4 is the same with
+``mesh_offsets {VSS {4.32} VDD {1.89}}``.
 
 How the mesh is drawn
 ---------------------
