@@ -79,10 +79,6 @@ Known weaknesses:
 - The timing models that `make handoff` writes carry no derates. The least
   port hold margin in the flat timer is 16.7 ps at FF, on the USB inputs;
   doc/integration.rst gives the figures per corner.
-- The ECO's own timing reads its constraints before the parasitics, so its
-  port delays rest on the placement estimate's mean clock arrival (8 ps of
-  setup on a USB input path in full run 10); the swap pass after it times
-  as sign-off does.
 - The top-level bench's model of a block's state is approximate around
   timeouts, resets and frames in flight, so its random run changes settings
   under an open block only with timeout 0 and no reset in the round. A
