@@ -59,29 +59,38 @@ no repair.
      - M6 share (stage's measure)
      - Mesh over the logic, VDD / VSS
      - Screen, sign-off script (VDD / VSS)
-     - ngspice, tied (VDD)
+     - ngspice, tied (VDD / VSS)
+     - ngspice, spread (VDD / VSS)
      - Global route
    * - full run 10 (no mesh)
      - 8.2%
      - 0 / 0 um
      - 3.17% / 3.30%
-     - 3.29%
+     - 3.29% / 3.43%
+     - 4.67% / 4.85%
      - no overflow (full run 10)
    * - T4: one strap of each net per 8.64 um
      - 14.5%
      - 2,890.5 / 2,899.1 um
      - 2.73% / 2.83%
-     - 2.88%
+     - 2.88% / 2.98%
+     - 4.68% / 4.83%
      - no overflow after 11 extra iterations
    * - T3: two straps of each net per 8.64 um
      - 20.6%
      - 5,559.1 / 5,794.4 um (37 and 38 rows)
      - 2.68% / 2.76%
-     - 2.85%
+     - 2.85% / 2.91%
+     - 4.66% / 4.81%
      - no overflow after 11 extra iterations
 
 The worst node stays at the same clock hang cell in the channel in every
-case; the mesh lowers it by 0.49% / 0.54% (T3). T3 was taken into the flow
+case; the mesh lowers it by 0.49% / 0.54% (T3). With the macros' current
+spread along their supply stripes the worst node is the same, and the mesh
+changes that figure by 0.01 to 0.04% only: the drop there then comes from
+the parse banks' current on the straps beside the channel, which the mesh
+does not reach over the macros. That estimate stays over 3% and is listed
+as a weakness. T3 was taken into the flow
 (a5c34a8): it leaves the most room under 3% for a new placement and routed
 as T4 did. The M6 share of 20.6% includes the macro grid.
 
