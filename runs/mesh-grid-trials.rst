@@ -87,9 +87,10 @@ no repair.
 The worst node stays at the same clock hang cell in the channel in every
 case; the mesh lowers it by 0.49% / 0.54% (T3). With the macros' current
 spread along their supply stripes the worst node is the same, and the mesh
-changes that figure by 0.01 to 0.04% only: the drop there then comes from
-the parse banks' current on the straps beside the channel, which the mesh
-does not reach over the macros. That estimate stays over 3% and is listed
+changes that figure by 0.01 to 0.04% only. The cause is reasoned, not
+measured: with that spread, the drop there would come mostly from the parse
+banks' current on the M7 straps over and beside the channel, which the mesh,
+stopped at the macros, does not share out. That estimate stays over 3% and is listed
 as a weakness. T3 was taken into the flow
 (a5c34a8): it leaves the most room under 3% for a new placement and routed
 as T4 did. The M6 share of 20.6% includes the macro grid.
