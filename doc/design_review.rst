@@ -38,7 +38,10 @@ the fix and the test or run that covers it.
        at 88.9 mW, of which 22.5 mW in the logic against the 10 mW budgeted;
        not met. The grid study on that layout (runs/ir-grid-study.rst)
        reached 3.79% / 4.00% at best with an M6 mesh and a bridged M5
-       column, limited by the M7 straps over the east column
+       column, limited by the M7 straps over the east column. Full run 10,
+       with no M3 to M6 supply metal over the logic, missed at 3.17% /
+       3.30%; full run 11, with the M6 mesh over the logic, met at 2.64% /
+       2.73% (runs/full-11.rst)
    * - 2
      - A 2,000-byte frame arrives with 1,522 bytes left in an 8 KB block. Its
        length is known only at ``tlast``, so it would run 31 rows into the

@@ -10,7 +10,7 @@ need to place the block in the chip, connect it and time it.
 Every macro stands against the north or south edge (the *NCM engine
 specification*, Floorplan). The notes give pin and strap positions by edge
 and half of an edge; exact coordinates are in the LEF abstract. Figures
-marked *release 1.4* come from full run 10 (runs/full-10.rst) and from
+marked *release 1.5* come from full run 11 (runs/full-11.rst) and from
 ``make handoff`` on its final database.
 
 Pins
@@ -175,35 +175,35 @@ hand-off constraints and 5% OCV.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.4, ps)
+   * - Figure (release 1.5, ps)
      - SS
      - TT
      - FF
    * - mean register clock arrival, ``core_clk`` / ``mac_clk``
-     - 395.4 / 250.8
-     - 305.3 / 195.8
-     - 255.7 / 165.7
+     - 395.3 / 248.4
+     - 305.8 / 193.3
+     - 256.6 / 163.2
    * - least room left outside, USB inputs / outputs (410 ps needed)
-     - 432.1 / 490.5
-     - 574.9 / 560.7
-     - 647.3 / 596.5
+     - 443.7 / 488.0
+     - 571.8 / 561.1
+     - 643.7 / 598.2
    * - least room left outside, MAC inputs / outputs (1,020 ps needed)
-     - 1,817.8 / 2,303.0
-     - 2,018.2 / 2,361.5
-     - 2,130.8 / 2,393.9
+     - 1,812.4 / 2,305.2
+     - 2,015.0 / 2,361.6
+     - 2,128.1 / 2,393.3
    * - least hold margin at the ports, USB inputs / MAC inputs
-     - 56.6 / 50.1
-     - 32.4 / 30.1
-     - 16.7 / 17.4
+     - 58.4 / 51.7
+     - 30.5 / 30.6
+     - 15.4 / 15.5
 
 The room and the hold margins above are the flat timer's (hand-off
 constraints, extracted parasitics, 5% OCV). The timing models carry no
-derates. They give more room on the inputs and on the USB outputs (497.4 ps
-for the USB inputs at SS) and more hold margin (39.9 ps at FF at the least),
-but about 2 ps less room on the MAC outputs (2,300.3 against 2,303.0 ps at
+derates. They give more room on the inputs and on the USB outputs (494.7 ps
+for the USB inputs at SS) and more hold margin (39.1 ps at FF at the least),
+but about 5 ps less room on the MAC outputs (2,300.6 against 2,305.2 ps at
 SS). A top that times the block by its models must therefore keep its own
 OCV margin on these ports. The least hold margin in the flat timer is
-16.7 ps at FF on the USB inputs; a top whose own clock skew at these ports
+15.4 ps at FF on the USB inputs; a top whose own clock skew at these ports
 exceeds it must add delay on the USB controller's side.
 
 Scan
@@ -219,7 +219,7 @@ functional operation both must be 0.
    * - Chains
      - Ports
      - Clock
-     - Length (release 1.4)
+     - Length (release 1.5)
    * - 0 to 13
      - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
@@ -256,24 +256,23 @@ to it, so the chip's own budget must leave those 3% to the block.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.4)
+   * - Figure (release 1.5)
      - Value
    * - power on the sustained workload
-     - 84.0 mW (66.4 mW of it the macros)
+     - 83.8 mW (66.4 mW of it the macros)
    * - static IR drop, VDD / VSS (sign-off, each macro tied to one node)
-     - 3.17% / 3.30%, over the 3% target
+     - 2.64% / 2.73%
    * - the same with each macro's current spread over its M4 stripes
        (own estimate)
-     - not measured (release 1.3: 4.31% / 4.34%)
+     - 4.61% VDD, 4.78% VSS, over 3% (weakness)
    * - strap ends on each edge, VDD / VSS
      - 47 / 47 (94 of each net on the two edges)
 
-Sign-off's figure misses the 3% target in the channel between the
-parse-bank pairs at the banks' north end (166.3, 86.1 um), so the block uses
-more than its 3% there. Sign-off also ties all supply pins of a macro to one
-node, so an upright bank against an edge counts as drawing all its current
-at that edge. Spread over the banks' height, the drop of release 1.3 reached
-4.31% on VDD and 4.34% on VSS at the same place. The top should allow for
+Sign-off's worst node lies in the channel between the parse-bank pairs at
+the banks' north end (166.3, 86.1 um). Sign-off ties all supply pins of a
+macro to one node, so an upright bank against an edge counts as drawing all
+its current at that edge. Spread over the banks' height, the drop reaches
+4.61% on VDD and 4.78% on VSS at the same place, over the block's 3%. The top should allow for
 the larger figure until a full-chip analysis with the macros' real supply
 pattern shows otherwise. The SRAM power is the configuration's stated
 figure, so both numbers are estimates.
@@ -330,7 +329,8 @@ Hand-off views
 (``build/flow/final.odb`` with its GDS and netlist) and writes them to
 ``build/handoff/``, which is never committed. Run ``make final`` first: the
 hand-off has no rule on the layout, so asking for it never starts the flow.
-Release 1.4's views were built from the final database of full run 10
+Release 1.5's views were built from the final database of full run 11
+(runs/full-11.rst), release 1.4's from that of full run 10
 (runs/full-10.rst), release 1.3's from that of full run 09
 (runs/full-09.rst), release 1.2's from that of full run 06
 (runs/full-06.rst), release 1.1's from that of full run 05

@@ -872,12 +872,15 @@ tracks, so every strap lies within 4 nm of a track, where it is snapped.
 pdngen builds the mesh as a grid of its own, in the same call as the core
 grid, and stops it at the macros: a second call finds the via stacks of the
 first on the mesh's rails and draws no mesh over the rows. Together with the
-macro grid the mesh takes about 21% of the M6 tracks. M3 to M5 carry no
+macro grid the mesh takes about 20% of the M6 tracks. M3 to M5 carry no
 supply metal over the logic other than the pads of the via stacks. The
 power-grid stage compares the grid with this plan (the strap pairs at their
 planned edges over the full height, every mesh row with metal over the
 logic, M6 supply metal over the logic only on the mesh rows, and no M3 to M5
-supply metal over the logic) and fails on any difference.
+supply metal over the logic) and fails on any difference. With the mesh,
+sign-off read 2.64% on VDD and 2.73% on VSS in full run 11
+(runs/full-11.rst), against 3.17% and 3.30% without it in full run 10, at
+the same node in the channel between the parse-bank pairs.
 
 The via stacks leave pads on M3 to M6 at each rail under a strap. Where the
 128-bit buses run, these pads cost horizontal routing. The stacks are

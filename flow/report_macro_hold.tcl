@@ -3,11 +3,12 @@
 read_db $::env(INPUT)
 source [file join [file dirname [info script]] read_corners.tcl]
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# Parasitics before the constraints, as sign-off reads them
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Collect the macros' data inputs

@@ -380,3 +380,24 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck)
      - 12,555
      - `full-10 <full-10.rst>`_
+   * - mesh-grid-trials
+     - M6 mesh candidates on full run 10's final and clock-tree databases:
+       IR screen and global route; T3 taken into the flow (a5c34a8)
+     -
+     -
+     -
+     - 0 (global route, T3 and T4)
+     -
+     -
+     - `mesh-grid-trials <mesh-grid-trials.rst>`_
+   * - full-11
+     - fresh clone of a5c34a8 (M6 mesh over the logic, far clock loads on
+       their own buffer, ECO timing with parasitics first) through the
+       final database; ``SIGNOFF PASS`` (28 passed) with ``signoff/pending`` empty, every own script passing; IR 2.64% / 2.73%, clock slew 36.2 ps at TT
+     - +12.0 (SS, extracted)
+     - 0
+     - +23.4 (SS), +7.3 (FF)
+     - 0
+     - 0 (router and deck)
+     - 12,503
+     - `full-11 <full-11.rst>`_

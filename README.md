@@ -8,21 +8,17 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-10.png" alt="Routed layout of release 1.4 (full run 10)" width="480">
+<img src="runs/images/full-11.png" alt="Routed layout of release 1.5 (full run 11)" width="480">
 
 ## Status
 
-Sign-off reads **`SIGNOFF FAIL`** on full run 10 (runs/full-10.rst): the
-flow from a fresh clone of commit 4270ce1, with the ECO stage of 6f39cec and
-the swap pass of c7603b0, then `signoff run signoff/ncm_engine.toml
---record` and the project's own scripts of `make signoff`. Every check
-passed in the `func` and `shift` modes at SS, TT and FF except two
-(`failed: ir, clocks`), which now stand in `signoff/pending`: the static IR
-drop, 3.17% on VDD and 3.30% on VSS against 3%, in the channel between the
-parse-bank pairs, and the clock slew at TT, 60.6 ps against 60 on one of
-15,288 clock pins. The block is therefore **not signed off**. Every script
-of the project's own passed, the clock check's flop spread included.
-Release 1.4 (below) is the hand-off of this database. The RTL is frozen
+Sign-off reads **`SIGNOFF PASS`** on full run 11 (runs/full-11.rst): the
+flow from a fresh clone of commit a5c34a8 through `make final`, then
+`signoff run signoff/ncm_engine.toml --record` and the project's own
+scripts of `make signoff`. Every check passed in the `func` and `shift`
+modes at SS, TT and FF, and `signoff/pending` is empty. Every script of the
+project's own passed, and `make handoff` wrote and checked every view.
+Release 1.5 (below) is the hand-off of this database. The RTL is frozen
 (doc/integration.rst, RTL freeze) and the outline is fixed with it.
 
 Every macro stands against the north or south edge: the assembly banks in
@@ -37,33 +33,33 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | **+6.2 ps, met** (+147.5 ps at TT, +182.9 ps at FF) | runs/full-10.rst |
-| Hold at SS, TT and FF | 0 ps | **+29.6, +18.9, +11.1 ps, met**, both modes | runs/full-10.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | -5.7 ps after the tree's repair (estimate), +16.2 ps at global routing after repair | runs/full-10.rst |
-| Static IR drop per rail (sign-off) | at most 3% | **3.17% VDD, 3.30% VSS, missed** at 84.0 mW (pending) | runs/full-10.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | not measured on this layout (release 1.3: 4.31% / 4.34%) | runs/full-09.rst |
-| Clock slew at TT | 60 ps | **60.6 ps, missed** on 1 of 15,288 pins (pending) | runs/full-10.rst |
-| Port-register skew at SS | 45.5 ps | 16.9 ps | runs/full-10.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | **35.7 ps** on `core_clk`, **18.9 ps** on `mac_clk` (43.7 ps on the estimate, 99.9 ps extracted before the ECO) | runs/full-10.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +12.2 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 223 hold cells on those paths | runs/full-10.rst |
-| Pin slew at SS | 320 ps | **0 pins over** | runs/full-10.rst |
-| Router violations, DRC, LVS | 0 | 0, 0, clean | runs/full-10.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-10.rst |
-| GDS above M7 | none | none (own check) | runs/full-10.rst |
-| SLVT share | at most 28% of cells | 5.9% of 90,799 routed cells | runs/full-10.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 7.65%, M7 24.63% | runs/full-10.rst |
-| Grid against its plan | strap pairs as planned, no M3 to M6 supply metal over the logic | 47 pairs, 0 um over the logic (own check and power-grid stage) | runs/full-10.rst |
-| Starting utilization | 56% | 56.35% at the floorplan, 63.01% final | runs/full-10.rst |
+| Setup at SS, routed and extracted | 0 ps | **+12.0 ps, met** (+148.1 ps at TT, +186.1 ps at FF) | runs/full-11.rst |
+| Hold at SS, TT and FF | 0 ps | **+23.4, +14.3, +7.3 ps, met**, both modes | runs/full-11.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | -5.7 ps after the tree's repair (estimate), +4.0 ps at global routing after repair | runs/full-11.rst |
+| Static IR drop per rail (sign-off) | at most 3% | **2.64% VDD, 2.73% VSS, met** at 83.8 mW | runs/full-11.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.61% VDD, 4.78% VSS, over 3% (weakness) | runs/full-11.rst |
+| Clock slew at TT | 60 ps | **36.2 ps, met**, 0 of 15,288 pins over | runs/full-11.rst |
+| Port-register skew at SS | 45.5 ps | 16.6 ps | runs/full-11.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | **44.9 ps** on `core_clk`, **19.6 ps** on `mac_clk` (32.8 ps on the estimate, 49.9 ps extracted before the ECO) | runs/full-11.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +7.3 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 284 hold cells on those paths | runs/full-11.rst |
+| Pin slew at SS | 320 ps | **0 pins over** | runs/full-11.rst |
+| Router violations, DRC, LVS | 0 | 0, 0, clean | runs/full-11.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-11.rst |
+| GDS above M7 | none | none (own check) | runs/full-11.rst |
+| SLVT share | at most 28% of cells | 5.6% of 90,183 routed cells | runs/full-11.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 20.18%, M7 24.63% | runs/full-11.rst |
+| Grid against its plan | strap pairs as planned, the M6 mesh on its rows, no other M3 to M6 supply metal over the logic | 47 pairs; mesh 37 VDD rows (5,559.1 um) and 38 VSS rows (5,794.4 um) over the logic; 0 um other (own check and power-grid stage) | runs/full-11.rst |
+| Starting utilization | 56% | 56.35% at the floorplan, 62.88% final | runs/full-11.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,354 at DESC_DEPTH 16 (sign-off's count) | runs/full-10.rst (`runs/signoff.csv`) |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-10.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,354 at DESC_DEPTH 16 (sign-off's count) | runs/full-11.rst (`runs/signoff.csv`) |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-11.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/mutants-out-csum.rst, `make ci` |
 
 The coverage figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in full run 10. The
+sign-off's `coverage` and `mutants` checks passed again in full run 11. The
 mutants check's one control survivor, in `out_csum`, is equivalent
 (runs/mutants-out-csum.rst).
 
@@ -71,13 +67,17 @@ Known weaknesses:
 
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
-- Static IR drop: sign-off reads 3.17% on VDD and 3.30% on VSS, over 3%,
-  in the channel between the parse-bank pairs at the banks' north end
-  (166.3, 86.1 um), listed in `signoff/pending`. The spread estimate
-  (`make ir-screen`) was not run on this layout; on release 1.3 it read
-  4.31% / 4.34%, so the chip top inherits more than sign-off's figure.
+- Static IR drop with the macros' current spread over their supply
+  stripes (`make ir-screen`, own estimate) reads 4.61% on VDD and 4.78% on VSS, over 3%, at the
+  same place as sign-off's worst node, in the channel between the
+  parse-bank pairs at the banks' north end (166.3, 86.1 um); the M6 mesh
+  barely changes it (runs/mesh-grid-trials.rst), so the chip top inherits
+  more than sign-off's 2.64% / 2.73%.
+- The `core_clk` flop spread, 44.9 ps, is within 5.1 ps of the own
+  check's 50 ps limit; four late `out_reader` slot leaves had no timely
+  leaf within 20 um to move onto.
 - The timing models that `make handoff` writes carry no derates. The least
-  port hold margin in the flat timer is 16.7 ps at FF, on the USB inputs;
+  port hold margin in the flat timer is 15.4 ps at FF, on the USB inputs;
   doc/integration.rst gives the figures per corner.
 - The top-level bench's model of a block's state is approximate around
   timeouts, resets and frames in flight, so its random run changes settings
@@ -235,28 +235,26 @@ netlist and chain list, and the stack script. Each check is seen to fail on
 a spoiled copy. doc/integration.rst gives the pins, clocks, resets, port
 budgets, scan and supply, and which run made each figure.
 
-## Release 1.4
+## Release 1.5
 
 | Item | Value |
 |---|---|
-| Version | 1.4, **not signed off** (`ir` and `clocks` pending) |
-| Database | full run 10 (runs/full-10.rst): placement to detailed routing from a fresh clone of 4270ce1, the ECO of 6f39cec, the swap pass and final database of c7603b0 |
-| Release commit | the commit that carries this section; after c7603b0 only records, docs and `runs/signoff.csv` changed |
-| Sign-off | `SIGNOFF FAIL ncm_engine (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`; every own script and simulation passed |
-| Hand-off views | `make handoff` (3 threads) on that database: every view written, every check passed and every bad input failed as intended (runs/full-10.rst) |
-| Figures | `runs/signoff.csv`, written by full run 10's `--record` |
+| Version | 1.5, **signed off** (`SIGNOFF PASS`, `signoff/pending` empty) |
+| Database | full run 11 (runs/full-11.rst): floorplan to final database from a fresh clone of a5c34a8 (synthesis of the same content from full run 10) |
+| Release commit | the commit that carries this section; after a5c34a8 only records, docs, `flow/report_macro_hold.tcl` (an estimate run by hand), `signoff/pending` and `runs/signoff.csv` changed |
+| Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; every own script and simulation passed |
+| Hand-off views | `make handoff` (3 threads) on that database: every view written, every check passed and every bad input failed as intended (runs/full-11.rst) |
+| Figures | `runs/signoff.csv`, written by full run 11's `--record` |
 
-Release 1.4 carries the mended `in_check` and the grid without the M6 mesh
-pass, and is handed over with the two misses of `signoff/pending`: static
-IR drop 3.17% / 3.30% against 3%, and clock slew 60.6 ps against 60 ps at
-TT on one pin. Release 1.3 below is signed off but judges a frame by the
-live verify setting as well as by its block's copy. The known weaknesses
-above apply to release 1.4.
+Release 1.5 carries the mended `in_check` of release 1.4 and the grid of the
+plan, with the M6 mesh over the logic. The known weaknesses above apply to
+it.
 
 ## Earlier releases
 
 | Release | Database | Verdict | Release commit |
 |---|---|---|---|
+| 1.4 | full run 10 (runs/full-10.rst), flow of 4270ce1, ECO of 6f39cec, swap pass of c7603b0 | `SIGNOFF FAIL` (`ir` 3.17% / 3.30%, `clocks` 60.6 ps on one pin) | 69e85c0 |
 | 1.3 | full run 09 (runs/full-09.rst), flow of d94c7af | `SIGNOFF PASS`, every own script passing | 9d82f5e |
 | 1.2 | full run 07 (runs/full-07.rst), flow of 5261862 | `SIGNOFF PASS`; own clock check failed (`core_clk` flop spread 59.5 ps) | b979008 |
 | 1.1 | full run 05 (runs/full-05.rst), flow of d0b91de | `SIGNOFF OPEN` (slack, clocks, electrical) | 3aec942 |
@@ -264,5 +262,8 @@ above apply to release 1.4.
 
 Releases 1.0 to 1.3 have the M6 mesh pass in `flow/pdn.tcl` (the pieces it
 left beside the macros), and their `in_check` judges a frame by the live
-verify setting as well as by its block's copy. Their grid is built by
-`flow/pdn.tcl` at their release commits.
+verify setting as well as by its block's copy. Release 1.4 has no M6 supply
+metal over the logic. Each grid is built by `flow/pdn.tcl` at its release
+commit. The grid-trial patches `flow/trial_grid/mesh.diff` and
+`column_mesh.diff` apply to `flow/pdn.tcl` of be60243, where
+runs/ir-grid-study.rst used them; they are outside the build and CI.
