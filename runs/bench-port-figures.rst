@@ -6,10 +6,15 @@ the ports: how many ``usb_out`` beats the port registers take before
 ``usb_out_tready`` falls, ``mac_tx`` idle cycles on blocks of one datagram,
 ``mac_rx`` stalls with a datagram limit of 1, the idle timeout measured from
 ``mac_rx`` to ``usb_in``, and the clock periods at which the engine works.
-This record gives the runs that measured them, on the RTL of commit 9d82f5e
-with ``DESC_DEPTH`` 16 unless stated. A second run on the RTL of 4270ce1,
-whose ``in_check`` computes its verdict whatever the verify setting, read
-every figure below again unchanged.
+This record gives the runs that measured them, with ``DESC_DEPTH`` 16 unless
+stated. The figures below are from the latest run, on the RTL of commit
+40b99bd (release 1.5), with the twelve runs of ``tb/runs.json`` and the
+``timeout`` case that counts the datagrams of each block. Two earlier runs,
+on the RTL of 9d82f5e and of 4270ce1 (whose ``in_check`` computes its verdict
+whatever the verify setting) with eleven runs in ``tb/runs.json``, read the
+same verdicts and the same directed figures but the idle timeout, which that
+case then measured without the count (Notes), and mac_tx gap cycles of
+4,041, 103,138 and 267,507 at the three pairs that show gaps.
 
 ``tests/ports/run.sh`` makes both parts. ``ratios`` runs every entry of
 ``tb/runs.json`` of the top-level testbench at nine pairs of clock periods
@@ -19,8 +24,8 @@ first and last beat. ``figures`` runs the directed cases of
 ``port_figures_tb`` at the rated clocks (0.909 ns and 2.56 ns). Each case
 checks its own outcome and ends with ``BENCH PASS``. The builds are Verilator
 5.046, as sign-off's bench check builds them, with the kit's SRAM models
-corrected to a plain write. The whole script takes about a minute of wall
-time on 4 threads after the builds.
+corrected to a plain write. The latest run of the whole script took 4 min
+54 s of wall time on 4 threads, builds included.
 
 Clock ratios
 ------------
@@ -33,40 +38,40 @@ Clock ratios
      - mac_tx gap cycles
      - Workload figures (rx_stall, tx_idle, usb_in_gap)
    * - 0.909, 2.56 (rated)
-     - 11 of 11
+     - 12 of 12
      - 0
      - 0, 0, 0
    * - 0.909, 0.909
-     - 11 of 11
+     - 12 of 12
      - 0
      - 0, 0, 0
    * - 2.56, 2.56
-     - 11 of 11
+     - 12 of 12
      - 0
      - 0, 0, 0
    * - 10, 10
-     - 11 of 11
+     - 12 of 12
      - 0
      - 0, 0, 0
    * - 0.5, 2.56
-     - 11 of 11
+     - 12 of 12
      - 0
      - 0, 0, 0
    * - 0.909, 9
-     - 11 of 11
+     - 12 of 12
      - 0
      - 0, 0, 0
    * - 0.909, 0.853
-     - 11 of 11
-     - 4,041
+     - 12 of 12
+     - 4,076
      - 738, 0, 0
    * - 2.5, 1.0
-     - 10 of 11
-     - 103,138
+     - 11 of 12
+     - 102,490
      - 13,771, 8,674, 0
    * - 5, 1.0
-     - 10 of 11
-     - 267,507
+     - 11 of 12
+     - 272,414
      - 19,757, 26,428, 0
 
 Where ``mac_clk`` is faster than ``core_clk``, ``mac_tx`` frames have gaps
@@ -121,11 +126,14 @@ Directed figures
    * - ``rx_stall +length=14 +limit=128``
      - 0 stalled cycles, at 16 and 30
    * - ``timeout``
-     - 336 blocks at timeouts 1, 3, 8 and 64, frames of 14 to 1,500 bytes,
-       with ``mac_rx_tvalid`` at 100% and 30%: the first ``usb_in`` beat 39.48
-       to 41.43 ``core_clk`` periods beyond timeout x 16 after the last
-       ``mac_rx`` word. One frame a block at full rate gives the 40th or 41st
-       ``core_clk`` edge beyond timeout x 16.
+     - at ``DESC_DEPTH`` 16 and 30 alike: 960 blocks of 1 to 32 datagrams of
+       14 to 1,518 bytes, timeouts 1, 2, 3, 6 and 64, both formats, divisors
+       of 1 to 16 bytes, ``mac_rx_tvalid`` at 100% and 30%. The 777 blocks
+       whose first word reached ``mac_rx`` with no earlier packet left on
+       ``usb_in``: first ``usb_in`` beat 38.45 + n to 39.45 + n ``core_clk``
+       periods (39 + n to 40 + n edges) beyond timeout x 16 after the last
+       ``mac_rx`` word, n the block's datagrams. The other 183: up to
+       140.93 + n
    * - ``flush_empty``
      - a flush of an empty block, then a frame: no block in 5,000 cycles, and
        the next flush sends it alone
@@ -153,10 +161,13 @@ blocks. This bench places its UDP datagrams at offset 12, and reads 39 idle
 cycles in 1,959 at about 23 ``core_clk`` cycles a block, against the 22.5
 cycles in which ``mac_tx`` sends a 60-byte frame with ``mac_tx_tready`` at 1.
 
-For the idle timeout, single frames offered back to back read 39.48 to 40.44
-periods. A block whose last frame follows another, or arrives with
-``mac_rx_tvalid`` at 30%, reads up to 41.43, so the documents give the range
-39.5 to 41.4 periods.
+For the idle timeout, the close reads the block's pointer-table entries one
+a cycle to write the NDP before the drain starts, so the figure grows by one
+``core_clk`` cycle a datagram; the interface gives 38.4 + n to 39.5 + n
+periods. A block whose first frame arrives while an earlier packet is still
+on ``usb_in`` waits behind it, and the interface gives no window for it. The
+earlier runs measured blocks of one or two datagrams without the count and
+read 39.48 to 41.43 periods.
 
 With a busy parse buffer, a configuration packet ahead of the waiting block
 is not held. It is taken and applied, and the block's first two beats then

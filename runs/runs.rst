@@ -349,7 +349,7 @@ Areas are standard cells without macros, at the stage reached.
      - `full-09 <full-09.rst>`_ (Notes)
    * - bench-port-figures
      - top-level testbench at nine clock pairs and directed port cases
-       (``tests/ports/run.sh``), on the RTL of 9d82f5e and 4270ce1
+       (``tests/ports/run.sh``), on the RTL of 9d82f5e, 4270ce1 and 40b99bd
      -
      -
      -

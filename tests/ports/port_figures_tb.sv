@@ -190,6 +190,7 @@ module port_figures_tb;
     bit user;
     longint start_edge;
     realtime start_time;
+    realtime end_time;
   endclass
 
   record_c in_records[$];
@@ -209,6 +210,7 @@ module port_figures_tb;
         if (usb_in_tkeep[lane]) in_open.data.push_back(usb_in_tdata[lane * 8 +: 8]);
       end
       if (usb_in_tlast) begin
+        in_open.end_time = $realtime;
         in_records.push_back(in_open);
         in_open = null;
       end
@@ -251,6 +253,7 @@ module port_figures_tb;
   int rx_position;
   longint rx_last_edges[$];
   realtime rx_last_times[$];
+  realtime rx_first_times[$];
   int rx_valid_pct;
   longint rx_stall_cycles;
   bit rx_measure;
@@ -260,6 +263,7 @@ module port_figures_tb;
     mac_edges = mac_edges + 1;
     if (rx_measure && mac_rx_tvalid && !mac_rx_tready) rx_stall_cycles++;
     if (handshake) begin
+      if (rx_position == 0) rx_first_times.push_back($realtime);
       rx_position += 8;
       if (rx_position >= rx_frame.data.size()) begin
         rx_last_edges.push_back(core_edges);
@@ -658,59 +662,74 @@ module port_figures_tb;
   endtask
 
   // Idle timeout seen at the ports: last word on mac_rx to first beat on usb_in,
-  // in core_clk edges and in core_clk periods
+  // less timeout x 16 and less n, the number of datagrams in the block, in
+  // core_clk edges and in core_clk periods. Blocks whose first frame starts on
+  // mac_rx while an earlier packet is still on usb_in are counted apart.
   task automatic case_timeout();
     settings_t settings = quiet_settings();
-    int timeouts[4] = '{1, 3, 8, 64};
-    int lengths[7] = '{14, 15, 60, 64, 65, 200, 1500};
+    int timeouts[5] = '{1, 2, 3, 6, 64};
+    int lengths[6] = '{14, 60, 65, 200, 64, 15};
     int percents[2] = '{100, 30};
     longint extra_low = 1000;
     longint extra_high = -1000;
-    longint alone_low = 1000;
-    longint alone_high = -1000;
     real time_low = 1000.0;
     real time_high = -1000.0;
+    real behind_high = -1000.0;
     int samples = 0;
+    int behind = 0;
+    int most = 0;
     foreach (percents[p]) begin
       rx_valid_pct = percents[p];
       foreach (timeouts[t]) begin
         settings.timeout = timeouts[t];
+        settings.ntb32 = t % 2;
+        settings.divisor_log2 = t;
+        settings.remainder = 3 * t;
         apply(settings);
-        foreach (lengths[l]) begin
-          // phases 3 to 5 put a 200-byte frame ahead in the same block
-          for (int phase = 0; phase < 6; phase++) begin
+        for (int n = 1; n <= 32; n++) begin
+          for (int phase = 0; phase < 3; phase++) begin
             int count = in_records.size();
+            int datagrams;
             record_c last;
             longint extra;
             real periods;
-            mac_wait(phase % 3);
-            core_wait(phase % 3);
-            if (phase >= 3) rx_queue.push_back(raw_frame(200));
-            rx_queue.push_back(raw_frame(lengths[l]));
-            // a short timeout may close the leading frame's block alone
+            mac_wait(phase);
+            core_wait(phase);
+            // up to four frames of 14 to 1,518 bytes, or up to 32 short ones
+            for (int k = 0; k < n; k++)
+              rx_queue.push_back(raw_frame(n <= 4 ? ((k + phase) % 2 ? 1518 : 14 + 97 * k)
+                                                  : lengths[(k + phase + n) % 6]));
             wait_records(count + 1);
-            if (phase >= 3 && block_datagrams(in_records[count]) == 1) wait_records(count + 2);
+            while (rx_queue.size() > 0 || rx_frame != null) core_wait(1);
+            core_wait(16 * timeouts[t] + 200);
+            while (in_open != null) core_wait(1);
             last = in_records[in_records.size() - 1];
-            extra = last.start_edge - rx_last_edges[rx_last_edges.size() - 1] - 16 * timeouts[t];
-            periods = (last.start_time - rx_last_times[rx_last_times.size() - 1]) / core_period - 16.0 * timeouts[t];
-            if (extra < extra_low) extra_low = extra;
-            if (extra > extra_high) extra_high = extra;
-            if (periods < time_low) time_low = periods;
-            if (periods > time_high) time_high = periods;
-            if (phase < 3 && percents[p] == 100) begin
-              if (extra < alone_low) alone_low = extra;
-              if (extra > alone_high) alone_high = extra;
+            datagrams = block_datagrams(last);
+            extra = last.start_edge - rx_last_edges[rx_last_edges.size() - 1] - 16 * timeouts[t] - datagrams;
+            periods = (last.start_time - rx_last_times[rx_last_times.size() - 1]) / core_period
+                      - 16.0 * timeouts[t] - datagrams;
+            if (in_records.size() >= 2 &&
+                in_records[in_records.size() - 2].end_time >= rx_first_times[rx_first_times.size() - datagrams]) begin
+              behind++;
+              if (periods > behind_high) behind_high = periods;
+            end else begin
+              if (extra < extra_low) extra_low = extra;
+              if (extra > extra_high) extra_high = extra;
+              if (periods < time_low) time_low = periods;
+              if (periods > time_high) time_high = periods;
+              if (datagrams > most) most = datagrams;
+              samples++;
             end
-            samples++;
             core_wait(20);
           end
         end
       end
     end
     rx_valid_pct = 100;
-    $display("[ports] timeout: %0d blocks, first beat on usb_in %0d to %0d core_clk edges (%0.2f to %0.2f periods) beyond timeout x 16 after the last mac_rx word",
-             samples, extra_low, extra_high, time_low, time_high);
-    $display("[ports] timeout: %0d to %0d core_clk edges for one frame a block offered back to back", alone_low, alone_high);
+    $display("[ports] timeout: %0d blocks of 1 to %0d datagrams with usb_in idle at their first frame, first beat on usb_in %0d to %0d core_clk edges (%0.2f to %0.2f periods) beyond timeout x 16 + n after the last mac_rx word",
+             samples, most, extra_low, extra_high, time_low, time_high);
+    $display("[ports] timeout: %0d blocks whose first frame started while an earlier packet was on usb_in, up to %0.2f periods beyond timeout x 16 + n",
+             behind, behind_high);
     $display("FIGURE timeout_extra_min %0d", extra_low);
     $display("FIGURE timeout_extra_max %0d", extra_high);
   endtask

@@ -87,7 +87,7 @@ figure() {
 if [ "$PART" = figures ] || [ "$PART" = all ]; then
   build port_figures_tb port_figures "-GDESC_DEPTH=16" tb/ncm_tb_pkg.sv tests/ports/port_figures_tb.sv
   build port_figures_tb port_figures_30 "-GDESC_DEPTH=30" tb/ncm_tb_pkg.sv tests/ports/port_figures_tb.sv
-  for name in config_hold land_full timeout flush_empty block_length0 flags_high checksum tuser_other in_blocks; do
+  for name in config_hold land_full flush_empty block_length0 flags_high checksum tuser_other in_blocks; do
     figure port_figures +case=$name
   done
   figure port_figures +case=tx_idle +datagrams=1 +fill=1
@@ -95,6 +95,7 @@ if [ "$PART" = figures ] || [ "$PART" = all ]; then
   figure port_figures +case=tx_idle +datagrams=1 +fill=0
   figure port_figures +case=tx_idle +datagrams=1 +fill=1 +pace
   for binary in port_figures port_figures_30; do
+    figure $binary +case=timeout
     figure $binary +case=rx_stall +length=14 +limit=1
     figure $binary +case=rx_stall +length=60 +limit=1
     figure $binary +case=rx_stall +length=14 +limit=128
