@@ -213,9 +213,11 @@ A block closes at the first of these events, between datagrams:
   no frame is being written into it, and ``timeout`` x 16 core_clk cycles
   have passed since its last datagram was committed. A timeout of 0 disables
   this rule. The commit is not seen at the ports. At the rated clocks, with
-  ``usb_in_tready`` at 1, the block's first beat is accepted 39.5 to 41.4
-  core_clk periods beyond ``timeout`` x 16 after ``mac_rx`` accepts the last
-  word of its last frame (runs/bench-port-figures.rst).
+  ``usb_in_tready`` at 1 and no earlier packet left on ``usb_in`` when
+  ``mac_rx`` accepts the block's first word, the block's first beat is
+  accepted 38.4 + n to 39.5 + n core_clk periods beyond ``timeout`` x 16
+  after ``mac_rx`` accepts the last word of its last frame, where n is the
+  number of datagrams in the block (runs/bench-port-figures.rst).
 - A flush command, once no frame is being written into the block.
 
 An empty block is never sent. The settings that a block uses (format,
@@ -288,7 +290,9 @@ Configuration packet
 A configuration packet is an OUT packet whose first beat has
 ``usb_out_tuser`` at 1. Only its first beat is read. It takes effect when its
 last beat is accepted, or, while a response is still waiting to be sent, when
-that response has started. Its bytes are:
+that response has started, at a moment left free from when at most four
+``usb_in`` beats lie ahead of its first beat until that beat is presented. Its
+bytes are:
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +354,9 @@ that response has started. Its bytes are:
 The settings apply to every OUT block that follows the configuration packet
 on the stream, and to every IN block whose first datagram starts after the
 packet has taken effect. A configuration packet that waits for a response
-stays in the two port registers, so ``usb_out_tready`` falls after at most
-two beats behind the request, and an IN frame that arrives meanwhile goes
-into a block with the old settings. Every request is answered in order.
+is held at its last beat, so ``usb_out_tready`` falls after that beat and at
+most one more, and an IN frame that arrives meanwhile goes into a block with
+the old settings. Every request is answered in order.
 
 Response packet
 ---------------
