@@ -213,8 +213,8 @@ A block closes at the first of these events, between datagrams:
   no frame is being written into it, and ``timeout`` x 16 core_clk cycles
   have passed since its last datagram was committed. A timeout of 0 disables
   this rule. The commit is not seen at the ports. At the rated clocks, with
-  ``usb_in_tready`` at 1 and no earlier packet left on ``usb_in`` when
-  ``mac_rx`` accepts the block's first word, the block's first beat is
+  ``usb_in_tready`` at 1 and every earlier packet sent on ``usb_in`` by the
+  time ``mac_rx`` accepts the block's first word, the block's first beat is
   accepted 38.4 + n to 39.5 + n core_clk periods beyond ``timeout`` x 16
   after ``mac_rx`` accepts the last word of its last frame, where n is the
   number of datagrams in the block (runs/bench-port-figures.rst).

@@ -129,8 +129,8 @@ Directed figures
      - at ``DESC_DEPTH`` 16 and 30 alike: 960 blocks of 1 to 32 datagrams of
        14 to 1,518 bytes, timeouts 1, 2, 3, 6 and 64, both formats, divisors
        of 1 to 16 bytes, ``mac_rx_tvalid`` at 100% and 30%. The 777 blocks
-       whose first word reached ``mac_rx`` with no earlier packet left on
-       ``usb_in``: first ``usb_in`` beat 38.45 + n to 39.45 + n ``core_clk``
+       whose first word reached ``mac_rx`` after the last beat of every
+       earlier ``usb_in`` packet: first ``usb_in`` beat 38.45 + n to 39.45 + n ``core_clk``
        periods (39 + n to 40 + n edges) beyond timeout x 16 after the last
        ``mac_rx`` word, n the block's datagrams. The other 183: up to
        140.93 + n
