@@ -289,10 +289,11 @@ Configuration packet
 
 A configuration packet is an OUT packet whose first beat has
 ``usb_out_tuser`` at 1. Only its first beat is read. It takes effect when its
-last beat is accepted, or, while a response is still waiting to be sent, when
-that response has started, at a moment left free from when at most four
-``usb_in`` beats lie ahead of its first beat until that beat is presented. Its
-bytes are:
+last beat is accepted or, if that beat is accepted behind an OUT packet that
+waits for a free parse half, when ``usb_out_tready`` rises again. If a response
+is still waiting to be sent at that moment, it takes effect when that response
+has started, at a moment left free from when at most four ``usb_in`` beats lie
+ahead of its first beat until that beat is presented. Its bytes are:
 
 .. list-table::
    :header-rows: 1

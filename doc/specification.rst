@@ -122,10 +122,12 @@ Landing
 
 ``out_land`` writes an OUT packet into the free half of the parse buffer at
 one beat per cycle and checks the NTH as the first beat arrives. While neither
-half is free, the two port registers take the next block's first two beats,
+half is free, the two port registers take the next two beats, which for a
+one-beat packet include the first beat of the packet behind it,
 ``usb_out_tready`` then falls to 0, and nothing is written until a half is
 freed. A configuration packet goes to ``ctl_regs`` and does not enter the
-buffer, and one that is ahead of the waiting block is not held.
+buffer. One that is ahead of the waiting packet is not held, and one whose
+beat the second register takes waits until the packet ahead has been taken.
 
 NDP walk
 ~~~~~~~~
@@ -250,10 +252,11 @@ one-cycle pulse from the unit that owns it.
 The layouts of the configuration and response packets, the numbering of the
 counters and the sampling rule are in the *NCM engine interface*, sections
 Configuration packet and Response packet. ``out_land`` passes the first beat
-of a configuration packet to ``ctl_regs`` when its last beat is accepted, and
-holds that last beat while a response is waiting. ``in_drain`` inserts a
-response between blocks, and ``ncm_stats`` takes its snapshot of the counters
-in the cycle in which the first response beat is loaded.
+of a configuration packet to ``ctl_regs`` when it takes the packet's last beat
+from the port registers, and holds that last beat while a response is
+waiting. ``in_drain`` inserts a response between blocks, and ``ncm_stats``
+takes its snapshot of the counters in the cycle in which the first response
+beat is loaded.
 
 Units and pipeline
 ------------------
