@@ -71,6 +71,51 @@ add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Remove the M6 pieces that are narrower than the kit's minimum horizontal M6 width, with
+# the V6 cuts on them. pdngen leaves a 38 nm mesh piece under an M7 strap where a mesh row
+# crosses the channel between two abutting parse banks, since it keeps 72 nm from the
+# macro grid's straps at each bank edge. Such a piece joins its M7 strap to nothing else.
+set m6 [$tech findLayer M6]
+set m6_min_length [expr {round(0.044 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set wires {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend vias $box
+      } elseif {[$box getTechLayer] eq $m6} {
+        lappend wires $box
+      }
+    }
+  }
+  set removed 0
+  foreach box $wires {
+    if {[$box xMax] - [$box xMin] >= $m6_min_length} {
+      continue
+    }
+    # Stop if the piece touches other M6 metal, which would make it part of a wider shape
+    foreach other $wires {
+      if {$other ne $box && [$other xMin] <= [$box xMax] && [$other xMax] >= [$box xMin] &&
+          [$other yMin] <= [$box yMax] && [$other yMax] >= [$box yMin]} {
+        error "pdn: the narrow M6 piece of $net_name at ([to_um [$box xMin]], [to_um [$box yMin]]) touches other M6 metal"
+      }
+    }
+    foreach via $vias {
+      set centre_x [expr {([$via xMin] + [$via xMax]) / 2}]
+      set centre_y [expr {([$via yMin] + [$via yMax]) / 2}]
+      if {$centre_x > [$box xMin] && $centre_x < [$box xMax] &&
+          $centre_y > [$box yMin] && $centre_y < [$box yMax]} {
+        odb::dbSBox_destroy $via
+      }
+    }
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+  puts "pdn: $net_name: removed $removed M6 pieces narrower than [to_um $m6_min_length] um"
+}
+
 # Make supply pins only at the M7 strap ends on the north and south edges
 set m7 [$tech findLayer M7]
 set pin_length [expr {[$core yMin] - [$die yMin]}]
