@@ -874,7 +874,11 @@ straps of each net repeat every 8.64 um, which is 16 rail pairs and 135 M6
 tracks, so every strap lies within 4 nm of a track, where it is snapped.
 pdngen builds the mesh as a grid of its own, in the same call as the core
 grid, and stops it at the macros: a second call finds the via stacks of the
-first on the mesh's rails and draws no mesh over the rows. Together with the
+first on the mesh's rails and draws no mesh over the rows. Where a mesh row
+crosses the 0.18 um channel between two abutting banks under an M7 strap,
+pdngen leaves a 38 nm piece, which is narrower than the kit's minimum
+horizontal M6 width of 44 nm and joins the strap to nothing else. The
+power-grid stage removes these pieces with their V6 cuts. Together with the
 macro grid the mesh takes about 20% of the M6 tracks. M3 to M5 carry no
 supply metal over the logic other than the pads of the via stacks. The
 power-grid stage compares the grid with this plan (the strap pairs at their

@@ -6,7 +6,7 @@ FINAL_DB         ?= $(PNR_DIR)/final.odb
 FINAL_GDS        ?= $(PNR_DIR)/final.gds
 OWN_FLOORPLAN_DB ?= $(FLOORPLAN_DB)
 OWN_SDC          ?= constraints/func.sdc
-OWN_CHECKS       := utilization slvt_share strap_share grid_plan gds_layers clock_tree
+OWN_CHECKS       := utilization slvt_share strap_share grid_plan gds_layers short_edge_gaps clock_tree
 OWN_RUN          := bash scripts/own/run_check.sh
 
 # Command of each check, on its inputs
@@ -19,6 +19,7 @@ own_gds_layers  = $(PYTHON) scripts/own/gds_layers.py $(1) --top $(DESIGN) \
                     --stack-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
                     --stack-technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
                     --kit-properties $(KIT)/KLayout/asap7.lyp --kit-deck $(KIT)/drc/asap7.lydrc
+own_short_edge_gaps = $(PYTHON) scripts/own/short_edge_gaps.py $(1) --top $(DESIGN) --kit-deck $(KIT)/drc/asap7.lydrc
 
 .PHONY: own-checks own-checks-bad own-bad-inputs $(addprefix own-,$(OWN_CHECKS))
 
@@ -37,6 +38,9 @@ own-grid_plan: $(PLATFORM_DONE)
 
 own-gds_layers: $(PLATFORM_DONE)
 	@$(OWN_RUN) gds_layers $(OWN_DIR)/gds_layers.txt $(call own_gds_layers,$(FINAL_GDS))
+
+own-short_edge_gaps: $(PLATFORM_DONE)
+	@$(OWN_RUN) short_edge_gaps $(OWN_DIR)/short_edge_gaps.txt $(call own_short_edge_gaps,$(FINAL_GDS))
 
 own-clock_tree: $(PLATFORM_DONE)
 	@$(OWN_RUN) clock_tree $(OWN_DIR)/clock_tree.txt $(call own_clock_tree,$(FINAL_DB),$(OWN_SDC),$(OWN_DIR))
@@ -98,6 +102,8 @@ own-checks-bad: own-bad-inputs
 	  $(call own_gds_layers,$(OWN_BAD)/pad_in_cell.gds) || status=1; \
 	$(OWN_RUN) --expect-fail '150/0 \(unmapped\): 1\)' gds_layers $(OWN_BAD)/gds_layers_unmapped.txt \
 	  $(call own_gds_layers,$(OWN_BAD)/unmapped.gds) || status=1; \
+	$(OWN_RUN) --expect-fail '\(M2\.S\.4: 1\)' short_edge_gaps $(OWN_BAD)/short_edge_gaps_tips.txt \
+	  $(call own_short_edge_gaps,$(OWN_BAD)/m2_tips.gds) || status=1; \
 	$(OWN_RUN) --expect-fail 'no clock tree built for core_clk' clock_tree $(OWN_BAD)/clock_tree_no_tree.txt \
 	  $(call own_clock_tree,$(OWN_BAD)/no_tree.odb,$(OWN_SDC),$(OWN_BAD)) || status=1; \
 	$(OWN_RUN) --expect-fail 'register clock pins unconnected or without a clock' clock_tree \

@@ -7,11 +7,14 @@ import klayout.db as kdb
 
 # One shape each: M8 in the top cell, Pad inside a cell that the top places (seen only
 # when the check flattens), and a layer that no table maps. M8 is 80/0 and Pad 96/0 in the
-# kit's layer properties and DRC deck.
+# kit's layer properties and DRC deck. Last, for the gap check, two minimum M2 wires (20/0)
+# in the die's south-west corner whose tips are 25 nm apart, where the kit asks 31 nm.
+SQUARE = ((0.0, 0.0, 0.5, 0.5),)
 CASES = (
-    ("m8", 80, 0, "top"),
-    ("pad_in_cell", 96, 0, "child"),
-    ("unmapped", 150, 0, "top"),
+    ("m8", 80, 0, "top", SQUARE),
+    ("pad_in_cell", 96, 0, "child", SQUARE),
+    ("unmapped", 150, 0, "top", SQUARE),
+    ("m2_tips", 20, 0, "top", ((0.2, 0.5, 0.5, 0.518), (0.525, 0.5, 0.8, 0.518))),
 )
 
 
@@ -35,14 +38,15 @@ def main():
     os.makedirs(args.out_dir, exist_ok=True)
 
     # Write each case, then take its shape out again
-    for name, layer, datatype, where in CASES:
+    for name, layer, datatype, where, boxes in CASES:
         cell = top if where == "top" else child
         index = layout.layer(layer, datatype)
-        shape = cell.shapes(index).insert(kdb.DBox(0.0, 0.0, 0.5, 0.5))
+        shapes = [cell.shapes(index).insert(kdb.DBox(*box)) for box in boxes]
         path = os.path.join(args.out_dir, name + ".gds")
         layout.write(path)
-        print(f"bad_gds: wrote {path} with a shape on {layer}/{datatype} in {cell.name}")
-        cell.shapes(index).erase(shape)
+        print(f"bad_gds: wrote {path} with {len(boxes)} shapes on {layer}/{datatype} in {cell.name}")
+        for shape in shapes:
+            cell.shapes(index).erase(shape)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-import klayout.db as kdb
+from gds_check import failer, read_text as read_file, read_top
 
 CHECK = "gds_layers"
 
@@ -12,17 +12,11 @@ CHECK = "gds_layers"
 ABOVE_M7 = ("V7", "M8", "V8", "M9", "V9", "Pad")
 
 
-def fail(message):
-    print(f"own: {CHECK} FAIL {message}")
-    sys.exit(1)
+fail = failer(CHECK)
 
 
 def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
+    return read_file(path, fail)
 
 
 # Layer numbers by name: the kit's layer properties name V7 to V9 ("75 / 0 V7 drawing"),
@@ -88,19 +82,7 @@ def main():
     print(f"{CHECK}: {len(allowed)} layer and datatype pairs in the seven-metal tables")
 
     # Read the layout and find its top cell
-    print(f"{CHECK}: reading {args.gds}")
-    layout = kdb.Layout()
-    try:
-        layout.read(args.gds)
-    except RuntimeError as error:
-        fail(f"cannot read {args.gds}: {error}")
-    tops = [cell.name for cell in layout.top_cells()]
-    print(f"{CHECK}: top cells {', '.join(tops) if tops else 'none'}")
-    top = layout.cell(args.top)
-    if top is None:
-        fail(f"no cell {args.top} in {args.gds}")
-    if args.top not in tops:
-        fail(f"{args.top} is not a top cell of {args.gds}")
+    layout, top = read_top(args.gds, args.top, CHECK, fail)
 
     # Count every shape of the top cell, flattened, on each layer outside the stack
     bad = []
