@@ -116,6 +116,52 @@ foreach net_name {VDD VSS} {
   puts "pdn: $net_name: removed $removed M6 pieces narrower than [to_um $m6_min_length] um"
 }
 
+# Lengthen the M3 pad of each rail stack to 40 nm with a DRC fill patch. The pad of VIA23
+# and VIA34 is 18 x 34 nm, under the technology LEF's minimum M3 area of 666 nm2, and its
+# sides are short edges, which the kit keeps 25 nm from a wire on the next track where the
+# router leaves 19 nm. Sides over 36 nm need 18 nm.
+set m3 [$tech findLayer M3]
+set pad_length [expr {round(0.040 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pads [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [set via [$box getTechVia]] eq "NULL"} {
+        continue
+      }
+      lassign [$box getViaXY] via_x via_y
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] ne $m3} {
+          continue
+        }
+        set pad [list [expr {$via_x + [$shape xMin]}] [expr {$via_y + [$shape yMin]}] \
+                      [expr {$via_x + [$shape xMax]}] [expr {$via_y + [$shape yMax]}]]
+        if {[dict exists $pads "$via_x $via_y"]} {
+          lassign [dict get $pads "$via_x $via_y"] x0 y0 x1 y1
+          lassign $pad px0 py0 px1 py1
+          set pad [list [expr {min($x0, $px0)}] [expr {min($y0, $py0)}] \
+                        [expr {max($x1, $px1)}] [expr {max($y1, $py1)}]]
+        }
+        dict set pads "$via_x $via_y" $pad
+      }
+    }
+  }
+  set patch_wire [odb::dbSWire_create $net ROUTED]
+  set patched 0
+  dict for {place pad} $pads {
+    lassign $pad x0 y0 x1 y1
+    if {$y1 - $y0 >= $pad_length} {
+      continue
+    }
+    set centre_y [expr {($y0 + $y1) / 2}]
+    odb::dbSBox_create $patch_wire $m3 $x0 [expr {$centre_y - $pad_length / 2}] \
+      $x1 [expr {$centre_y + $pad_length / 2}] DRCFILL
+    incr patched
+  }
+  puts "pdn: $net_name: lengthened $patched of [dict size $pads] M3 stack pads to [to_um $pad_length] um"
+}
+
 # Make supply pins only at the M7 strap ends on the north and south edges
 set m7 [$tech findLayer M7]
 set pin_length [expr {[$core yMin] - [$die yMin]}]
