@@ -104,6 +104,8 @@ own-checks-bad: own-bad-inputs
 	  $(call own_gds_layers,$(OWN_BAD)/unmapped.gds) || status=1; \
 	$(OWN_RUN) --expect-fail '\(M2\.S\.4: 1\)' short_edge_gaps $(OWN_BAD)/short_edge_gaps_tips.txt \
 	  $(call own_short_edge_gaps,$(OWN_BAD)/m2_tips.gds) || status=1; \
+	$(OWN_RUN) --expect-fail '\(M3\.S\.2: 1\)' short_edge_gaps $(OWN_BAD)/short_edge_gaps_pad.txt \
+	  $(call own_short_edge_gaps,$(OWN_BAD)/m3_pad.gds) || status=1; \
 	$(OWN_RUN) --expect-fail 'no clock tree built for core_clk' clock_tree $(OWN_BAD)/clock_tree_no_tree.txt \
 	  $(call own_clock_tree,$(OWN_BAD)/no_tree.odb,$(OWN_SDC),$(OWN_BAD)) || status=1; \
 	$(OWN_RUN) --expect-fail 'register clock pins unconnected or without a clock' clock_tree \

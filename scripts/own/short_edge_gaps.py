@@ -136,9 +136,10 @@ def main():
         for rule in sorted(counts):
             print(f"{CHECK}: {name}.{rule}: {len(counts[rule])} gaps under the rule, least {min(counts[rule]):.2f} nm")
         for place, (rule, gap, pair) in sorted(ours.items(), key=lambda item: item[1][1])[:LISTED]:
-            box = pair.bbox()
-            print(f"{CHECK}: {name}.{rule} gap {gap:.2f} nm at ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}; "
-                  f"{box.right * dbu:.3f}, {box.top * dbu:.3f}) um, edges "
+            axis, near, far, low, high = place
+            left, bottom, right, top_y = (low, near, high, far) if axis == "x" else (near, low, far, high)
+            print(f"{CHECK}: {name}.{rule} gap {gap:.2f} nm at ({left * dbu:.3f}, {bottom * dbu:.3f}; "
+                  f"{right * dbu:.3f}, {top_y * dbu:.3f}) um, edges "
                   f"{pair.first.length() * dbu * 1000:.0f} and {pair.second.length() * dbu * 1000:.0f} nm")
 
     # Judge
