@@ -261,7 +261,8 @@ to it, so the chip's own budget must leave those 3% to the block.
    * - power on the sustained workload
      - 83.8 mW (66.4 mW of it the macros)
    * - static IR drop, VDD / VSS (sign-off, each macro tied to one node)
-     - 2.64% / 2.73%
+     - 2.64% / 2.73% (full run 12, with the grid's DRC fixes: 3.10% /
+       2.67%, over 3% on VDD)
    * - the same with each macro's current spread over its M4 stripes
        (own estimate)
      - 4.61% VDD, 4.78% VSS, over 3% (weakness)
@@ -288,6 +289,13 @@ and LVS decks apply. It also removes V9 and the pad layer, which would be
 left above M7 with no metal under them. Build the chip with the same script
 so that the block and the top use one stack. The block's GDS has no shape
 above M7.
+
+Sign-off runs the kit's DRC deck on a draw of 92 of the die's 459 windows of
+10 um, and the deck misses gaps at the short edges of M1 to M3. The project's
+own check ``short_edge_gaps`` (``make own-checks``) measures those gaps over
+the whole die. Release 1.5's GDS breaks M6.W.5 and M3.S.2 at places that its
+sign-off did not draw or see; full run 12's grid has neither fault
+(runs/full-12.rst).
 
 Outline
 -------

@@ -401,3 +401,16 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck)
      - 12,503
      - `full-11 <full-11.rst>`_
+   * - full-12
+     - fresh clone of 55c8c68 (the 38 nm M6 mesh pieces removed, 40 nm M3
+       pads on the rail stacks) through the final database; ``SIGNOFF
+       FAIL`` on ``ir`` alone (VDD 3.10%, VSS 2.67%), ``drc`` passing with
+       the default draw and with seed 31, every own script passing, among
+       them the new ``short_edge_gaps``
+     - +16.2 (SS, extracted)
+     - 0
+     - +30.3 (SS), +9.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 12,498
+     - `full-12 <full-12.rst>`_

@@ -8,18 +8,29 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-11.png" alt="Routed layout of release 1.5 (full run 11)" width="480">
+<img src="runs/images/full-12.png" alt="Routed layout of full run 12" width="480">
 
 ## Status
 
-Sign-off reads **`SIGNOFF PASS`** on full run 11 (runs/full-11.rst): the
-flow from a fresh clone of commit a5c34a8 through `make final`, then
+The design is **not signed off**. Full run 12 (runs/full-12.rst), the flow
+from a fresh clone of commit 55c8c68 through `make final`, then
 `signoff run signoff/ncm_engine.toml --record` and the project's own
-scripts of `make signoff`. Every check passed in the `func` and `shift`
-modes at SS, TT and FF, and `signoff/pending` is empty. Every script of the
-project's own passed, and `make handoff` wrote and checked every view.
-Release 1.5 (below) is the hand-off of this database. The RTL is frozen
-(doc/integration.rst, RTL freeze) and the outline is fixed with it.
+scripts of `make signoff`, read `SIGNOFF FAIL` on one check: static IR drop
+on VDD, 3.10% against 3%. Every other check passed in the `func` and
+`shift` modes at SS, TT and FF, `drc` passed on its default draw of windows
+and on the draw of `--seed 31`, and every script of the project's own
+passed. The `ir` miss stands in `signoff/pending` with its figure, so the
+verdict on this database is `SIGNOFF OPEN`.
+
+Full run 12 lays out the grid without the two faults that release 1.5
+(full run 11, `SIGNOFF PASS`) has in its GDS and that sign-off's sampled
+DRC windows had missed: 38 nm M6 mesh pieces between abutting parse banks,
+under the kit's 44 nm minimum horizontal M6 width (M6.W.5), and 1,604 gaps
+of 19 nm between the 18 x 34 nm M3 pads of the rail stacks and signal
+wires, under the kit's 25 nm (M3.S.2). The kit's DRC deck misses such gaps
+at short edges on M1 to M3, so the own check `short_edge_gaps` measures
+them over the whole die. The RTL is frozen (doc/integration.rst, RTL
+freeze) and the outline is fixed with it.
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
@@ -33,38 +44,48 @@ keep each gate's registers together (runs/clock-tree-trials.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | **+12.0 ps, met** (+148.1 ps at TT, +186.1 ps at FF) | runs/full-11.rst |
-| Hold at SS, TT and FF | 0 ps | **+23.4, +14.3, +7.3 ps, met**, both modes | runs/full-11.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | -5.7 ps after the tree's repair (estimate), +4.0 ps at global routing after repair | runs/full-11.rst |
-| Static IR drop per rail (sign-off) | at most 3% | **2.64% VDD, 2.73% VSS, met** at 83.8 mW | runs/full-11.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.61% VDD, 4.78% VSS, over 3% (weakness) | runs/full-11.rst |
-| Clock slew at TT | 60 ps | **36.2 ps, met**, 0 of 15,288 pins over | runs/full-11.rst |
-| Port-register skew at SS | 45.5 ps | 16.6 ps | runs/full-11.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | **44.9 ps** on `core_clk`, **19.6 ps** on `mac_clk` (32.8 ps on the estimate, 49.9 ps extracted before the ECO) | runs/full-11.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +7.3 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 284 hold cells on those paths | runs/full-11.rst |
+| Setup at SS, routed and extracted | 0 ps | **+16.2 ps, met** (+154.4 ps at TT, +189.4 ps at FF) | runs/full-12.rst |
+| Hold at SS, TT and FF | 0 ps | **+30.3, +18.8, +9.0 ps, met**, both modes | runs/full-12.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | -5.7 ps after the tree's repair (estimate), +16.7 ps at global routing after repair | runs/full-12.rst |
+| Static IR drop per rail (sign-off) | at most 3% | **3.10% VDD, missed**; 2.67% VSS, met; at 83.8 mW (release 1.5: 2.64% / 2.73%) | runs/full-12.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.61% VDD, 4.78% VSS, over 3% (weakness); not run on full run 12 | runs/full-11.rst |
+| Clock slew at TT | 60 ps | **37.4 ps, met**, 0 of 15,288 pins over | runs/full-12.rst |
+| Port-register skew at SS | 45.5 ps | 13.8 ps | runs/full-12.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | **41.3 ps** on `core_clk`, **19.7 ps** on `mac_clk` (32.8 ps on the estimate) | runs/full-12.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +7.3 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 284 hold cells on those paths; not run on full run 12 | runs/full-11.rst |
 | Pin slew at SS | 320 ps | **0 pins over** | runs/full-11.rst |
-| Router violations, DRC, LVS | 0 | 0, 0, clean | runs/full-11.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (default draw and `--seed 31`), clean | runs/full-12.rst |
+| Gaps at short edges on M1 to M3, whole die | none under the kit's rules S.1 to S.5 | 0 (own check); 30,991 on M1 within or between the kit's cells alone, not judged | runs/full-12.rst |
 | RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-11.rst |
-| GDS above M7 | none | none (own check) | runs/full-11.rst |
-| SLVT share | at most 28% of cells | 5.6% of 90,183 routed cells | runs/full-11.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 20.18%, M7 24.63% | runs/full-11.rst |
-| Grid against its plan | strap pairs as planned, the M6 mesh on its rows, no other M3 to M6 supply metal over the logic | 47 pairs; mesh 37 VDD rows (5,559.1 um) and 38 VSS rows (5,794.4 um) over the logic; 0 um other (own check and power-grid stage) | runs/full-11.rst |
-| Starting utilization | 56% | 56.35% at the floorplan, 62.88% final | runs/full-11.rst |
+| GDS above M7 | none | none (own check) | runs/full-12.rst |
+| SLVT share | at most 28% of cells | 5.6% of 90,152 routed cells | runs/full-12.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 20.18%, M7 24.63% | runs/full-12.rst |
+| Grid against its plan | strap pairs as planned, the M6 mesh on its rows, no other M3 to M6 supply metal over the logic | 47 pairs; mesh 37 VDD rows (5,559.1 um) and 38 VSS rows (5,794.4 um) over the logic; 0 um other (own check and power-grid stage) | runs/full-12.rst |
+| Starting utilization | 56% | 56.35% at the floorplan, 62.87% final | runs/full-12.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,354 at DESC_DEPTH 16 (sign-off's count) | runs/full-11.rst (`runs/signoff.csv`) |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-11.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,354 at DESC_DEPTH 16 (sign-off's count) | runs/full-12.rst (`runs/signoff.csv`) |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-12.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/mutants-out-csum.rst, `make ci` |
 
 The coverage figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in full run 11. The
+sign-off's `coverage` and `mutants` checks passed again in full run 12. The
 mutants check's one control survivor, in `out_csum`, is equivalent
 (runs/mutants-out-csum.rst).
 
 Known weaknesses:
 
+- Static IR drop on VDD reads 3.10% in full run 12, over the 3% limit,
+  where release 1.5 read 2.64% on a grid with the same straps and mesh.
+  The new M3 pad patches do not cause it (the same solve without them
+  reads 3.10%), and the cause was not found (runs/full-12.rst).
+- Sign-off's `drc` check runs the deck on a draw of 92 of the die's 459
+  windows, so a rule broken in a few places can pass it. The kit's deck
+  also misses gaps at the short edges of M1 to M3, which the own check
+  `short_edge_gaps` measures instead; it measures facing edges only and
+  leaves the corner-to-corner rule to the deck.
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
 - Static IR drop with the macros' current spread over their supply
@@ -73,11 +94,11 @@ Known weaknesses:
   parse-bank pairs at the banks' north end (166.3, 86.1 um); the M6 mesh
   barely changes it (runs/mesh-grid-trials.rst), so the chip top inherits
   more than sign-off's 2.64% / 2.73%.
-- The `core_clk` flop spread, 44.9 ps, is within 5.1 ps of the own
-  check's 50 ps limit; four late `out_reader` slot leaves had no timely
-  leaf within 20 um to move onto.
+- The `core_clk` flop spread, 41.3 ps in full run 12 (44.9 ps in
+  release 1.5), is close to the own check's 50 ps limit.
 - The timing models that `make handoff` writes carry no derates. The least
-  port hold margin in the flat timer is 15.4 ps at FF, on the USB inputs;
+  port hold margin in the flat timer is 15.4 ps at FF, on the USB inputs
+  (full run 11; `make handoff` was not run on full run 12);
   doc/integration.rst gives the figures per corner.
 - The top-level bench's model of a block's state is approximate around
   timeouts, resets and frames in flight, so its random run changes settings
@@ -210,6 +231,7 @@ cover what the command does not measure:
 | `make own-checks`: strap share | at most 25% of the tracks on M6 and on M7 |
 | `make own-checks`: grid plan | the M7 strap pairs at their planned edges over the full height, every M6 mesh row with metal over the logic, M6 supply metal over the logic only on the mesh rows, no M3 to M5 supply metal over the logic (also checked by the power-grid stage) |
 | `make own-checks`: GDS layers | no shape above M7 or on a layer outside the seven-metal map |
+| `make own-checks`: short edge gaps | no gap between facing edges on M1 to M3 under the kit's length-dependent spacing rules (S.1 to S.5), over the whole die; gaps that the kit's cells show on their own are counted and not judged |
 | `make own-checks`: clock tree | flop spread at most 50 ps on each clock; insertion delay and skew overall and at the port registers reported |
 | `tests/scan_shift/run.sh` | a pattern shifted through each of the 16 chains comes out unchanged |
 | `tests/reset_x/run.sh` | no control output is unknown after reset (four-state, Icarus) |
@@ -248,7 +270,13 @@ budgets, scan and supply, and which run made each figure.
 
 Release 1.5 carries the mended `in_check` of release 1.4 and the grid of the
 plan, with the M6 mesh over the logic. The known weaknesses above apply to
-it.
+it. Its GDS breaks two rules of the kit that its sign-off did not report:
+M6.W.5 at the 38 nm mesh pieces between abutting parse banks (39 on its
+grid, rebuilt from its scripts), and M3.S.2 at rail-stack pads 19 nm from a
+signal wire (1,604 on the routed database of e9b5aa9, which changes only
+the M6 pieces; release 1.5's own GDS was not measured). See
+runs/full-12.rst. Full run 12 has neither, and misses the IR limit on VDD,
+so no later release is signed off.
 
 ## Earlier releases
 
