@@ -68,6 +68,13 @@ in this run. What was measured:
   2.17e-02 V``), so the M3 patches do not cause the rise.
 - The removed M6 pieces touched no metal other than their M7 strap and its
   V6 cuts, so they carried no current.
+- On this run's placed database, with this run's sign-off power (``make
+  trial-grid``, and the same steps by hand with ``flow/pdn.tcl`` of
+  release 1.5), both grids read 2.10% on VDD and 2.20% on VSS with
+  sign-off's IR script, at the RX FIFO. The placed database has no clock
+  tree, so this screen does not load the channel's node as the final
+  database does, but the two grids give the same figure under the same
+  load.
 - Placement and the clock tree are the same as in full run 11 (placement
   WNS -154.63 ps; after the tree's repair setup -5.70 ps and hold
   +11.58 ps). The global route differs (924,697 against 925,007 um; setup
