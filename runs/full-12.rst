@@ -52,8 +52,8 @@ Verdict
 With ``--seed 31``, whose draw covers the first place named above, the
 ``drc`` check passed as well (92 windows of that draw, 0 markers outside the stock
 rules). ``signoff/pending`` now holds the ``ir`` row with this run's
-figure, so a sign-off of this database reads ``SIGNOFF OPEN``; that verdict
-was not run again.
+figure. ``signoff run --only ir`` on the same database then read ``OPEN
+ir`` with that row; the whole sign-off was not run again.
 
 IR drop
 -------
