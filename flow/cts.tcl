@@ -165,6 +165,21 @@ report_clock_skew -hold
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# Move the tree's drivers off the rails' dead ends, and its heavy ones apart, so that
+# each heavy one draws from stacks of its own (flow/feed_cells.tcl), then legalize the
+# other cells around them. 10 uW on the slow corner's placement estimate takes in the
+# trunk buffers, which draw 15 to 28 uW in sign-off's power.
+source [file join [file dirname [info script]] feed_cells.tcl]
+estimate_parasitics -placement
+set held [feed_cells 10e-6 4.0 8]
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 write_db $::env(OUTPUT)
 puts "cts: wrote $::env(OUTPUT)"
 

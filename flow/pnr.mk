@@ -196,7 +196,7 @@ ECO_ROUNDS   ?= 2
 .PHONY: cts grt route eco final gds
 
 $(STAMPS)/cts.md5: FORCE
-	$(call content_stamp,flow/cts.tcl flow/balance_gates.tcl flow/wire_rc.tcl flow/read_libs.tcl $(PNR_SDC) constraints/common.sdc,SDC=$(PNR_SDC))
+	$(call content_stamp,flow/cts.tcl flow/balance_gates.tcl flow/feed_cells.tcl flow/wire_rc.tcl flow/read_libs.tcl $(PNR_SDC) constraints/common.sdc,SDC=$(PNR_SDC))
 
 $(CTS_TREE_DB): $(STAMPS)/cts.md5 $(PLACED_DB)
 	INPUT=$(PLACED_DB) OUTPUT=$@ SDC=$(PNR_SDC) $(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/cts.log
