@@ -41,7 +41,10 @@ the fix and the test or run that covers it.
        column, limited by the M7 straps over the east column. Full run 10,
        with no M3 to M6 supply metal over the logic, missed at 3.17% /
        3.30%; full run 11, with the M6 mesh over the logic, met at 2.64% /
-       2.73% (runs/full-11.rst)
+       2.73% (runs/full-11.rst); full run 12, with the grid's DRC fixes,
+       missed on VDD at 3.10% (runs/full-12.rst), at clock trunk buffers on a
+       rail's dead end; full run 13, with the clock tree's drivers moved
+       beside the stacks, met at 2.10% / 2.20% (runs/full-13.rst)
    * - 2
      - A 2,000-byte frame arrives with 1,522 bytes left in an 8 KB block. Its
        length is known only at ``tlast``, so it would run 31 rows into the
@@ -248,5 +251,7 @@ the fix and the test or run that covers it.
        (runs/full-05.rst): 4.27% / 4.32% against sign-off's 2.59% / 2.66%,
        and of full run 06's (runs/full-06.rst): 4.23% / 4.28% against
        sign-off's 2.60% / 2.63%, and of full run 09's (runs/full-09.rst):
-       4.31% / 4.34% against sign-off's 2.64% / 2.68%, stated as a weakness in the README and the integration notes. The
+       4.31% / 4.34% against sign-off's 2.64% / 2.68%, and of full run
+       13's (runs/full-13.rst): 4.02% / 4.11% against sign-off's 2.10% / 2.20%,
+       stated as a weakness in the README and the integration notes. The
        spread estimate of full run 03's final layout was not finished

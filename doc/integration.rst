@@ -10,7 +10,7 @@ need to place the block in the chip, connect it and time it.
 Every macro stands against the north or south edge (the *NCM engine
 specification*, Floorplan). The notes give pin and strap positions by edge
 and half of an edge; exact coordinates are in the LEF abstract. Figures
-marked *release 1.5* come from full run 11 (runs/full-11.rst) and from
+marked *release 1.6* come from full run 13 (runs/full-13.rst) and from
 ``make handoff`` on its final database.
 
 Pins
@@ -175,36 +175,37 @@ hand-off constraints and 5% OCV.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.5, ps)
+   * - Figure (release 1.6, ps)
      - SS
      - TT
      - FF
    * - mean register clock arrival, ``core_clk`` / ``mac_clk``
-     - 395.3 / 248.4
-     - 305.8 / 193.3
-     - 256.6 / 163.2
+     - 395.3 / 254.8
+     - 305.5 / 199.0
+     - 256.1 / 168.4
    * - least room left outside, USB inputs / outputs (410 ps needed)
-     - 443.7 / 488.0
-     - 571.8 / 561.1
-     - 643.7 / 598.2
+     - 451.4 / 487.0
+     - 578.5 / 561.0
+     - 649.6 / 597.9
    * - least room left outside, MAC inputs / outputs (1,020 ps needed)
-     - 1,812.4 / 2,305.2
-     - 2,015.0 / 2,361.6
-     - 2,128.1 / 2,393.3
+     - 1,820.1 / 2,300.6
+     - 2,021.0 / 2,360.0
+     - 2,133.7 / 2,392.9
    * - least hold margin at the ports, USB inputs / MAC inputs
-     - 58.4 / 51.7
-     - 30.5 / 30.6
-     - 15.4 / 15.5
+     - 52.6 / 50.6
+     - 31.1 / 30.7
+     - 16.3 / 16.3
 
 The room and the hold margins above are the flat timer's (hand-off
 constraints, extracted parasitics, 5% OCV). The timing models carry no
-derates. They give more room on the inputs and on the USB outputs (494.7 ps
-for the USB inputs at SS) and more hold margin (39.1 ps at FF at the least),
-but about 5 ps less room on the MAC outputs (2,300.6 against 2,305.2 ps at
+derates. They give more room on the inputs and on the USB outputs (501.1 ps
+for the USB inputs at SS) and more hold margin (39.4 ps at FF at the least),
+but about 2 ps less room on the MAC outputs (2,298.5 against 2,300.6 ps at
 SS). A top that times the block by its models must therefore keep its own
 OCV margin on these ports. The least hold margin in the flat timer is
-15.4 ps at FF on the USB inputs; a top whose own clock skew at these ports
-exceeds it must add delay on the USB controller's side.
+16.3 ps at FF on the USB and on the MAC inputs; a top whose own clock skew
+at these ports exceeds it must add delay on the controller's or the MAC's
+side.
 
 Scan
 ----
@@ -219,7 +220,7 @@ functional operation both must be 0.
    * - Chains
      - Ports
      - Clock
-     - Length (release 1.5)
+     - Length (release 1.6)
    * - 0 to 13
      - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``core_clk``
@@ -256,24 +257,24 @@ to it, so the chip's own budget must leave those 3% to the block.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (release 1.5)
+   * - Figure (release 1.6)
      - Value
    * - power on the sustained workload
      - 83.8 mW (66.4 mW of it the macros)
    * - static IR drop, VDD / VSS (sign-off, each macro tied to one node)
-     - 2.64% / 2.73% (full run 12, with the grid's DRC fixes: 3.10% /
-       2.67%, over 3% on VDD)
+     - 2.10% / 2.20%
    * - the same with each macro's current spread over its M4 stripes
        (own estimate)
-     - 4.61% VDD, 4.78% VSS, over 3% (weakness)
+     - 4.02% VDD, 4.11% VSS, over 3% (weakness)
    * - strap ends on each edge, VDD / VSS
      - 47 / 47 (94 of each net on the two edges)
 
-Sign-off's worst node lies in the channel between the parse-bank pairs at
-the banks' north end (166.3, 86.1 um). Sign-off ties all supply pins of a
-macro to one node, so an upright bank against an edge counts as drawing all
-its current at that edge. Spread over the banks' height, the drop reaches
-4.61% on VDD and 4.78% on VSS at the same place, over the block's 3%. The top should allow for
+Sign-off's worst node lies at the RX register file in the north-east corner
+(253.0, 147.8 um). Sign-off ties all supply pins of a macro to one node, so
+an upright bank against an edge counts as drawing all its current at that
+edge. Spread over the banks' height, the drop reaches 4.02% on VDD and
+4.11% on VSS in the channel between the parse-bank pairs at the banks'
+north end (163.8, 86.1 um and 164.6, 86.4 um), over the block's 3%. The top should allow for
 the larger figure until a full-chip analysis with the macros' real supply
 pattern shows otherwise. The SRAM power is the configuration's stated
 figure, so both numbers are estimates.
@@ -294,8 +295,8 @@ Sign-off runs the kit's DRC deck on a draw of 92 of the die's 459 windows of
 10 um, and the deck misses gaps at the short edges of M1 to M3. The project's
 own check ``short_edge_gaps`` (``make own-checks``) measures those gaps over
 the whole die. Release 1.5's GDS breaks M6.W.5 and M3.S.2 at places that its
-sign-off did not draw or see; full run 12's grid has neither fault
-(runs/full-12.rst).
+sign-off did not draw or see (runs/full-12.rst); release 1.6's has neither
+fault.
 
 Outline
 -------
@@ -337,7 +338,8 @@ Hand-off views
 (``build/flow/final.odb`` with its GDS and netlist) and writes them to
 ``build/handoff/``, which is never committed. Run ``make final`` first: the
 hand-off has no rule on the layout, so asking for it never starts the flow.
-Release 1.5's views were built from the final database of full run 11
+Release 1.6's views were built from the final database of full run 13
+(runs/full-13.rst), release 1.5's from that of full run 11
 (runs/full-11.rst), release 1.4's from that of full run 10
 (runs/full-10.rst), release 1.3's from that of full run 09
 (runs/full-09.rst), release 1.2's from that of full run 06

@@ -884,10 +884,15 @@ supply metal over the logic other than the pads of the via stacks. The
 power-grid stage compares the grid with this plan (the strap pairs at their
 planned edges over the full height, every mesh row with metal over the
 logic, M6 supply metal over the logic only on the mesh rows, and no M3 to M5
-supply metal over the logic) and fails on any difference. With the mesh,
-sign-off read 2.64% on VDD and 2.73% on VSS in full run 11
-(runs/full-11.rst), against 3.17% and 3.30% without it in full run 10, at
-the same node in the channel between the parse-bank pairs.
+supply metal over the logic) and fails on any difference.
+
+The rails take their current only from the stacks, one every 5.44 um along
+each rail. Where a macro's halo cuts a rail off, the rail runs past its last
+stack as a dead end of up to 4.6 um, where M1 and M2 together have about
+28 ohm per um. The clock tree's drivers switch on every cycle, and its trunk
+buffers draw 15 to 28 uW each, so they stand where the rails can feed them
+(see Clocking). Sign-off read 2.10% on VDD and 2.20% on VSS in full run 13
+(runs/full-13.rst), both at the RX register file.
 
 The via stacks leave pads on M3 to M6 at each rail under a strap. Where the
 128-bit buses run, these pads cost horizontal routing. The stacks are
@@ -929,6 +934,18 @@ registers need (35 ps of slew at the slow corner before routing), and the
 tree has no dummy loads: the leaves are balanced with delay cells instead.
 This keeps the tree's power, most of it in the east strip, out of the IR
 budget where it buys nothing.
+
+Once the tree is built, each of its drivers stands where both of its rails
+feed it from near by: its feed length, the rail length from its centre to
+the stacks on either side taken in parallel (or to the last stack on a dead
+end), is at most a quarter of the strap pitch, 1.36 um, which is the figure
+half-way between two stacks. A driver of at least 10 uW (slow corner,
+placement estimate) also draws from stacks that no other such driver uses.
+A driver that breaks either rule moves to the nearest free place within
+4 um and 8 rows that keeps both, and the other cells are legalized round the
+drivers. In full run 13 this moved 357 of the 3,663 drivers, by 1.3 um on
+average and at most 5.3 um; three heavy drivers found no such place and
+stayed where they were.
 
 After routing at the slow corner the skew must be within 50 ps on each clock
 and within 45.5 ps (5% of the period) at the port registers, and the clock

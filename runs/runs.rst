@@ -414,3 +414,16 @@ Areas are standard cells without macros, at the stage reached.
      - 0 (router and deck)
      - 12,498
      - `full-12 <full-12.rst>`_
+   * - full-13
+     - clone of 86be6e6 (power grid and placement rebuilt, identical to
+       full run 12's), then the flow of f8b802e from the clock tree through
+       the final database (the tree's drivers moved beside the rails'
+       stacks); ``SIGNOFF PASS`` (28 passed) with ``signoff/pending``
+       empty, IR 2.10% / 2.20%, every own script passing
+     - +12.0 (SS, extracted)
+     - 0
+     - +30.4 (SS), +8.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 12,502
+     - `full-13 <full-13.rst>`_

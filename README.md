@@ -8,29 +8,23 @@ host's blocks and sends each datagram to the MAC, with optional checksum
 fill. It is one flat block on a seven-metal ASAP7 stack (M1 to M7), clocked
 at 1.1 GHz (`core_clk`) and 390.625 MHz (`mac_clk`), with 12 SRAM macros.
 
-<img src="runs/images/full-12.png" alt="Routed layout of full run 12" width="480">
+<img src="runs/images/full-13.png" alt="Routed layout of full run 13" width="480">
 
 ## Status
 
-The design is **not signed off**. Full run 12 (runs/full-12.rst), the flow
-from a fresh clone of commit 55c8c68 through `make final`, then
+The design is **signed off**: release 1.6 below. Full run 13
+(runs/full-13.rst), the flow of commit f8b802e through `make final`, then
 `signoff run signoff/ncm_engine.toml --record` and the project's own
-scripts of `make signoff`, read `SIGNOFF FAIL` on one check: static IR drop
-on VDD, 3.10% against 3%. Every other check passed in the `func` and
-`shift` modes at SS, TT and FF, `drc` passed on its default draw of windows
-and on the draw of `--seed 31`, and every script of the project's own
-passed. The `ir` miss stands in `signoff/pending` with its figure, so the
-verdict on this database is `SIGNOFF OPEN`.
-
-Full run 12 lays out the grid without the two faults that release 1.5
-(full run 11, `SIGNOFF PASS`) has in its GDS and that sign-off's sampled
-DRC windows had missed: 38 nm M6 mesh pieces between abutting parse banks,
-under the kit's 44 nm minimum horizontal M6 width (M6.W.5), and 1,604 gaps
-of 19 nm between the 18 x 34 nm M3 pads of the rail stacks and signal
-wires, under the kit's 25 nm (M3.S.2). The kit's DRC deck misses such gaps
-at short edges on M1 to M3, so the own check `short_edge_gaps` measures
-them over the whole die. The RTL is frozen (doc/integration.rst, RTL
-freeze) and the outline is fixed with it.
+scripts of `make signoff`, read `SIGNOFF PASS` with `signoff/pending`
+empty: every check passed in the `func` and `shift` modes at SS, TT and FF,
+`drc` passed on its default draw of windows and on the draw of
+`--seed 31`, and every script of the project's own passed. Its GDS has no
+gap at a short edge under the kit's M1 to M3 spacing rules (own check
+`short_edge_gaps`, whole die), and its power-grid stage, unchanged since
+full run 12, leaves no M6 piece under the kit's 44 nm minimum width
+(M6.W.5; measured over that run's whole power-grid database,
+runs/full-12.rst). The RTL is frozen (doc/integration.rst, RTL freeze) and the
+outline is fixed with it.
 
 Every macro stands against the north or south edge: the assembly banks in
 the north-west, the parse banks in the south, and the pointer tables and
@@ -40,47 +34,46 @@ ties the M7 straps together (runs/mesh-grid-trials.rst), and, over the
 macros only, wide M5 stripes and M6 straps (runs/edge-floorplan-ir.rst). Each clock gate stands at its registers, tree
 buffers stand at the pins they drive, leaf buffers are sized to their loads,
 the memories are clocked early by about their hold time, and the scan chains
-keep each gate's registers together (runs/clock-tree-trials.rst).
+keep each gate's registers together (runs/clock-tree-trials.rst). Once the
+tree is built, its drivers stand within a quarter of the strap pitch of the
+rails' stacks and off the rails' dead ends at the macros' halos, and the
+heavy ones draw from stacks of their own (`flow/feed_cells.tcl`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed and extracted | 0 ps | **+16.2 ps, met** (+154.4 ps at TT, +189.4 ps at FF) | runs/full-12.rst |
-| Hold at SS, TT and FF | 0 ps | **+30.3, +18.8, +9.0 ps, met**, both modes | runs/full-12.rst |
-| Setup at SS, before routing | within 45 ps of 909 ps | -5.7 ps after the tree's repair (estimate), +16.7 ps at global routing after repair | runs/full-12.rst |
-| Static IR drop per rail (sign-off) | at most 3% | **3.10% VDD, missed**; 2.67% VSS, met; at 83.8 mW (release 1.5: 2.64% / 2.73%) | runs/full-12.rst |
-| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.61% VDD, 4.78% VSS, over 3% (weakness); not run on full run 12 | runs/full-11.rst |
-| Clock slew at TT | 60 ps | **37.4 ps, met**, 0 of 15,288 pins over | runs/full-12.rst |
-| Port-register skew at SS | 45.5 ps | 13.8 ps | runs/full-12.rst |
-| Clock spread over the flops at SS, extracted | 50 ps on each clock | **41.3 ps** on `core_clk`, **19.7 ps** on `mac_clk` (32.8 ps on the estimate) | runs/full-12.rst (own clock check) |
-| Hold at the SRAM inputs at FF | 0 ps | +7.3 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 284 hold cells on those paths; not run on full run 12 | runs/full-11.rst |
-| Pin slew at SS | 320 ps | **0 pins over** | runs/full-11.rst |
-| Router violations, DRC, LVS | 0 | 0, 0 (default draw and `--seed 31`), clean | runs/full-12.rst |
-| Gaps at short edges on M1 to M3, whole die | none under the kit's rules S.1 to S.5 | 0 (own check); 30,991 on M1 within or between the kit's cells alone, not judged | runs/full-12.rst |
-| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-11.rst |
-| GDS above M7 | none | none (own check) | runs/full-12.rst |
-| SLVT share | at most 28% of cells | 5.6% of 90,152 routed cells | runs/full-12.rst |
-| Strap track share | at most 25% on M6 and on M7 | M6 20.18%, M7 24.63% | runs/full-12.rst |
-| Grid against its plan | strap pairs as planned, the M6 mesh on its rows, no other M3 to M6 supply metal over the logic | 47 pairs; mesh 37 VDD rows (5,559.1 um) and 38 VSS rows (5,794.4 um) over the logic; 0 um other (own check and power-grid stage) | runs/full-12.rst |
-| Starting utilization | 56% | 56.35% at the floorplan, 62.87% final | runs/full-12.rst |
+| Setup at SS, routed and extracted | 0 ps | **+12.0 ps, met** (+148.8 ps at TT, +184.7 ps at FF) | runs/full-13.rst |
+| Hold at SS, TT and FF | 0 ps | **+30.4, +17.4, +8.7 ps, met**, both modes | runs/full-13.rst |
+| Setup at SS, before routing | within 45 ps of 909 ps | -5.2 ps after the tree's repair (estimate), +16.6 ps at global routing after repair | runs/full-13.rst |
+| Static IR drop per rail (sign-off) | at most 3% | **2.10% VDD, 2.20% VSS, met**, both at the RX register file, at 83.8 mW | runs/full-13.rst |
+| IR drop with the macros' current spread (own estimate) | reported; over 3% is a weakness | 4.02% VDD, 4.11% VSS, over 3% (weakness) | runs/full-13.rst |
+| Clock slew at TT | 60 ps | **38.9 ps, met**, 0 of 15,288 pins over | runs/full-13.rst |
+| Port-register skew at SS | 45.5 ps | 13.6 ps | runs/full-13.rst |
+| Clock spread over the flops at SS, extracted | 50 ps on each clock | **45.9 ps** on `core_clk`, **19.5 ps** on `mac_clk` (32.3 ps on the estimate) | runs/full-13.rst (own clock check) |
+| Hold at the SRAM inputs at FF | 0 ps | +12.9 ps (estimate, typical SRAM views), 0 of 1,332 timed inputs below; 270 hold cells on those paths | runs/full-13.rst |
+| Pin slew at SS | 320 ps | **0 pins over** (worst 314.6 ps) | runs/full-13.rst |
+| Router violations, DRC, LVS | 0 | 0, 0 (default draw and `--seed 31`), clean | runs/full-13.rst |
+| Gaps at short edges on M1 to M3, whole die | none under the kit's rules S.1 to S.5 | 0 (own check); 31,134 on M1 within or between the kit's cells alone, not judged | runs/full-13.rst |
+| RTL against the layout (sign-off `rtl`, `equiv`) | every register and output | pass | runs/full-13.rst |
+| GDS above M7 | none | none (own check) | runs/full-13.rst |
+| SLVT share | at most 28% of cells | 5.6% of 90,148 routed cells | runs/full-13.rst |
+| Strap track share | at most 25% on M6 and on M7 | M6 20.18%, M7 24.63% | runs/full-13.rst |
+| Grid against its plan | strap pairs as planned, the M6 mesh on its rows, no other M3 to M6 supply metal over the logic | 47 pairs; mesh 37 VDD rows (5,559.1 um) and 38 VSS rows (5,794.4 um) over the logic; 0 um other (own check and power-grid stage) | runs/full-13.rst |
+| Starting utilization | 56% | 56.35% at the floorplan, 62.88% final | runs/full-13.rst |
 | Outline (frozen) | 1.6:1 at 56%, die at most 42,834 um2 | core 256.608 x 159.84 um, die 260.928 x 164.16 um (42,833.9 um2) | doc/integration.rst |
-| Instances at synthesis | about 51,000 | 77,354 at DESC_DEPTH 16 (sign-off's count) | runs/full-12.rst (`runs/signoff.csv`) |
-| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-12.rst (sign-off bench) |
+| Instances at synthesis | about 51,000 | 77,354 at DESC_DEPTH 16 (sign-off's count) | runs/full-13.rst (`runs/signoff.csv`) |
+| Bench figures `rx_stall_cycles`, `tx_idle_cycles`, `usb_in_gap_cycles` | 0 | 0, 0, 0 | runs/full-13.rst (sign-off bench) |
 | IN rate inside the core | 1 beat a cycle, at most 1 bubble a datagram | 0.99 bubbles a datagram in the builder | `tests/unit/run_in_path.sh` |
 | OUT rate inside the core | 2 cycles a beat with fill, 1 without | 1.46 and 1.00 | `tests/unit/run_out_reader.sh` |
 | Line and branch coverage | 90% each | 99.81%, 99.16% | runs/full-02.rst, `make ci` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | runs/mutants-out-csum.rst, `make ci` |
 
 The coverage figures are those of full run 02 and of `make ci`;
-sign-off's `coverage` and `mutants` checks passed again in full run 12. The
+sign-off's `coverage` and `mutants` checks passed again in full run 13. The
 mutants check's one control survivor, in `out_csum`, is equivalent
 (runs/mutants-out-csum.rst).
 
 Known weaknesses:
 
-- Static IR drop on VDD reads 3.10% in full run 12, over the 3% limit,
-  where release 1.5 read 2.64% on a grid with the same straps and mesh.
-  The new M3 pad patches do not cause it (the same solve without them
-  reads 3.10%), and the cause was not found (runs/full-12.rst).
 - Sign-off's `drc` check runs the deck on a draw of 92 of the die's 459
   windows, so a rule broken in a few places can pass it. The kit's deck
   also misses gaps at the short edges of M1 to M3, which the own check
@@ -89,17 +82,22 @@ Known weaknesses:
 - The count at synthesis is far above the planned 51,000 at every
   `DESC_DEPTH` of the accepted range, and the function was left whole.
 - Static IR drop with the macros' current spread over their supply
-  stripes (`make ir-screen`, own estimate) reads 4.61% on VDD and 4.78% on VSS, over 3%, at the
-  same place as sign-off's worst node, in the channel between the
-  parse-bank pairs at the banks' north end (166.3, 86.1 um); the M6 mesh
-  barely changes it (runs/mesh-grid-trials.rst), so the chip top inherits
-  more than sign-off's 2.64% / 2.73%.
-- The `core_clk` flop spread, 41.3 ps in full run 12 (44.9 ps in
-  release 1.5), is close to the own check's 50 ps limit.
+  stripes (`make ir-screen`, own estimate) reads 4.02% on VDD and 4.11% on
+  VSS in full run 13, over 3%, in the channel between the parse-bank pairs
+  at the banks' north end (163.8, 86.1 um and 164.6, 86.4 um), where the
+  parse banks' current then enters the grid; so the chip top inherits more
+  than sign-off's 2.10% / 2.20%.
+- The `core_clk` flop spread, 45.9 ps in full run 13, is close to the own
+  check's 50 ps limit.
+- Clock drivers that the stages after the tree add or move are not held to
+  the feed rule of `flow/feed_cells.tcl`: in full run 13's final database,
+  8 of 3,676 drivers (seven BUFx2 and one BUFx4) have a feed length of
+  1.44 to 1.78 um against the tree stage's 1.36 um, and three heavy drivers
+  found no place with stacks of their own.
 - The timing models that `make handoff` writes carry no derates. The least
-  port hold margin in the flat timer is 15.4 ps at FF, on the USB inputs
-  (full run 11; `make handoff` was not run on full run 12);
-  doc/integration.rst gives the figures per corner.
+  port hold margin in the flat timer is 16.3 ps at FF, on the USB and the
+  MAC inputs (full run 13); doc/integration.rst gives the figures per
+  corner.
 - The top-level bench's model of a block's state is approximate around
   timeouts, resets and frames in flight, so its random run changes settings
   under an open block only with timeout 0 and no reset in the round. A
@@ -257,31 +255,27 @@ netlist and chain list, and the stack script. Each check is seen to fail on
 a spoiled copy. doc/integration.rst gives the pins, clocks, resets, port
 budgets, scan and supply, and which run made each figure.
 
-## Release 1.5
+## Release 1.6
 
 | Item | Value |
 |---|---|
-| Version | 1.5, **signed off** (`SIGNOFF PASS`, `signoff/pending` empty) |
-| Database | full run 11 (runs/full-11.rst): floorplan to final database from a fresh clone of a5c34a8 (synthesis of the same content from full run 10) |
-| Release commit | the commit that carries this section; after a5c34a8 only records, docs, `flow/report_macro_hold.tcl` (an estimate run by hand), `signoff/pending` and `runs/signoff.csv` changed |
-| Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; every own script and simulation passed |
-| Hand-off views | `make handoff` (3 threads) on that database: every view written, every check passed and every bad input failed as intended (runs/full-11.rst) |
-| Figures | `runs/signoff.csv`, written by full run 11's `--record` |
+| Version | 1.6, **signed off** (`SIGNOFF PASS`, `signoff/pending` empty) |
+| Database | full run 13 (runs/full-13.rst): the flow of f8b802e, with synthesis and the floorplan from an earlier build of the same content and the power grid and placement rebuilt at 86be6e6, whose stages up to placement are the same |
+| Release commit | the commit that carries this section; after f8b802e only records, docs, `signoff/pending` and `runs/signoff.csv` changed |
+| Sign-off | `SIGNOFF PASS ncm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; `drc` also passed with `--seed 31`; every own script and simulation passed |
+| Hand-off views | `make handoff` (3 threads) on that database: every view written, every check passed and every bad input failed as intended (runs/full-13.rst) |
+| Figures | `runs/signoff.csv`, written by full run 13's `--record` |
 
-Release 1.5 carries the mended `in_check` of release 1.4 and the grid of the
-plan, with the M6 mesh over the logic. The known weaknesses above apply to
-it. Its GDS breaks two rules of the kit that its sign-off did not report:
-M6.W.5 at the 38 nm mesh pieces between abutting parse banks (39 on its
-grid, rebuilt from its scripts), and M3.S.2 at rail-stack pads 19 nm from a
-signal wire (1,604 on the routed database of e9b5aa9, which changes only
-the M6 pieces; release 1.5's own GDS was not measured). See
-runs/full-12.rst. Full run 12 has neither, and misses the IR limit on VDD,
-so no later release is signed off.
+Release 1.6 has the grid of release 1.5 without its two faults (the 38 nm
+M6 pieces between abutting parse banks are removed, and the rail stacks'
+M3 pads are 40 nm long), and places the clock tree's drivers beside the
+rails' stacks. The known weaknesses above apply to it.
 
 ## Earlier releases
 
 | Release | Database | Verdict | Release commit |
 |---|---|---|---|
+| 1.5 | full run 11 (runs/full-11.rst), flow of a5c34a8 | `SIGNOFF PASS`; its GDS breaks the kit's M6.W.5 (38 nm M6 pieces between abutting parse banks, 39 on its grid rebuilt from its scripts) and M3.S.2 (rail-stack M3 pads 19 nm from signal wires, measured on the route of e9b5aa9), which its sign-off did not report (runs/full-12.rst), so it is **not signed off** | 40b99bd |
 | 1.4 | full run 10 (runs/full-10.rst), flow of 4270ce1, ECO of 6f39cec, swap pass of c7603b0 | `SIGNOFF FAIL` (`ir` 3.17% / 3.30%, `clocks` 60.6 ps on one pin) | 69e85c0 |
 | 1.3 | full run 09 (runs/full-09.rst), flow of d94c7af | `SIGNOFF PASS`, every own script passing | 9d82f5e |
 | 1.2 | full run 07 (runs/full-07.rst), flow of 5261862 | `SIGNOFF PASS`; own clock check failed (`core_clk` flop spread 59.5 ps) | b979008 |
